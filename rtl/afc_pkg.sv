@@ -1,0 +1,8 @@
+// Engine-wide constants
+
+package afc_pkg;
+
+  // Profiles per space, accepted from 4 to 16
+  localparam int N_PROFILES = 8;
+
+endpackage
