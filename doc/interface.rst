@@ -250,15 +250,20 @@ The register port is a four-phase handshake on ``clk_csr``:
 The exact timing is as follows. The engine registers ``csr_req`` on every
 ``clk_csr`` edge. At the edge where ``csr_req`` is seen high for the first
 time, it also registers ``csr_we``, ``csr_addr`` and ``csr_wdata``. The
-registered request passes to the core through a two-flop synchronizer. The
-core performs the access at the first ``clk_core`` edge at which the
-synchronized request is high and its own acknowledge is low, and sets its
-acknowledge at that edge. A read returns the register's value from the cycle
-that ends at that edge. A write takes effect at that edge. The core clears
-its acknowledge at the first edge at which the synchronized request is low.
-The core acknowledge passes back through a two-flop synchronizer on
-``clk_csr``, whose output is ``csr_ack``. The read data is loaded into
-``csr_rdata`` at the ``clk_csr`` edge at which ``csr_ack`` rises.
+registered request passes to the core through a two-flop synchronizer. At
+the first ``clk_core`` edge at which the synchronized request is high and
+the core's acknowledge is low, the core copies the held address, data and
+write enable into its own registers. It performs the access at the next
+edge and sets its acknowledge there. A read returns the register's value
+from the cycle that ends at that edge, and a write takes effect at that
+edge. The core clears its acknowledge at the first edge at which the
+synchronized request is low. The core acknowledge passes back through a
+two-flop synchronizer on ``clk_csr`` into the acknowledge register, whose
+output is ``csr_ack``. ``csr_rdata`` is loaded at the same edge.
+
+A new request is taken only after the acknowledge of the previous one has
+returned low through the synchronizer, so a request held across a register
+port reset is performed once, after the reset.
 
 Registers
 ---------
@@ -435,7 +440,9 @@ Bit    Event
 
 An event of a descriptor in cycle *t* sets its bit at the edge that ends
 cycle *t* + 5. A clear at the same edge loses to the set. ``ERR_INFO`` is
-loaded at the same edge.
+loaded at the same edge. If rows fail on several sides in one cycle, it
+records the first of ingress enqueue, ingress release, egress enqueue and
+egress release.
 
 Resets
 ------

@@ -117,7 +117,8 @@ occupancy plus admitted cells minus released cells, clamped at zero.
 
 Here *a* is the cells admitted to the same pool by the same space's enqueue
 one cycle earlier, and *a_s* those of them charged to shared. Each space also
-keeps the cells charged to each port. The port's shared check holds
+keeps the cells charged to each port. Pool sizes must be set so that a port
+never holds 2^20 cells or more in one space. The port's shared check holds
 ``P + c <= PORT_LIMIT`` with *P* the port's aggregate.
 
 What a decision sees
@@ -147,7 +148,8 @@ Release
 A dequeue releases, in each space whose release bit is set, ``r = min(c, o)``
 cells from the bucket that it names, where *o* is that bucket's occupancy.
 If *c* > *o*, the space's clamp bit in ``STATUS`` is set. Bucket 3, and bucket
-2 in the egress space, release nothing. A release lowers the pool's *T*
+2 in the egress space, release nothing and never set the clamp bit, but
+they count as releases of zero cells. A release lowers the pool's *T*
 (and *S* for the shared bucket) and the port's aggregate by *r*. A release
 with a parity error in the space's rows releases nothing in that space. A
 descriptor with bad parity releases nothing in either space.

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan. They worked concrete cases
+through it by hand and reported the faults that they could show. The table
+keeps each failing case, its severity, the fix that the specification now
+carries, and the bench run or layout run that covers it. Bench runs are the
+``+test=`` names of ``tb/afc_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pause was set only when shared occupancy reached the limit, and
+       headroom was used only when paused. With alpha 1/4 and 400 free
+       cells (limit 100) and 96 shared cells, a 6-cell packet was dropped,
+       no pause was sent, and every later packet was dropped.
+     - serious
+     - A packet refused by shared goes to headroom in the same decision and
+       pauses the entry.
+     - ``thresholds``
+   * - R2
+     - Resume needed occupancy below limit minus hysteresis. With alpha
+       1/128, 1,000 free cells (limit 7) and hysteresis 8, a drained entry
+       stayed paused for ever.
+     - serious
+     - Resume at shared occupancy at most max(limit - hysteresis, 0).
+     - ``thresholds``
+   * - R3
+     - The pool loop did not close in one cycle, and two back-to-back
+       36-cell admits into a pool with 36 free cells both passed, wrapping
+       the free count.
+     - serious
+     - Pools update at edge 5 from the decision registers. The limit is
+       registered at edge 3 and lags the two newest decisions. The pool
+       checks add the admit in the decision register as a third operand,
+       and free cells saturate at zero.
+     - ``pools``; placed timing at the slow corner
+   * - R4
+     - No register held the third write in flight, so an egress pattern
+       A, B, C, A lost the first charge of A.
+     - serious
+     - A write-back register on each side. The write two back merges from
+       the decision register and three back from the write-back register,
+       on both sides.
+     - ``hazards``
+   * - R5
+     - Headroom and minimum use competed with shared use for free cells, so
+       an incast left no room for the headroom of paused priorities.
+     - serious
+     - A reserve register per pool. The limit uses size minus reserve minus
+       shared occupancy.
+     - ``pools``
+   * - R6
+     - A release with nothing charged wrapped the entry and its pool.
+     - serious
+     - Releases are clamped to the bucket's occupancy, pools are clamped at
+       zero, and a status bit records the clamp.
+     - ``core_reset``
+   * - R7
+     - An initialization sweep with a ready output put backpressure on a
+       valid-only interface.
+     - serious
+     - A written flag for each row of each pair, cleared by reset. Unwritten
+       rows read as zero. No sweep.
+     - ``core_reset``; gate simulation from random macro contents
+   * - R8
+     - A cell list built from Liberty alone left out the physical-only
+       cells, so the banned-master check would flag every tap and filler.
+     - serious
+     - The list starts from every master in the cell LEFs and keeps the
+       physical-only cells.
+     - The banned-master check on the placed database
+   * - R9
+     - A 20 um channel between the macro columns was 70% full at synthesis.
+     - serious
+     - The channel is 30 um wide, taken from the regions beside the
+       clusters.
+     - Placement density and global-route congestion of the placed run
+   * - R10
+     - The macros' clock pins (50 fF each macro) on a flop leaf broke the
+       60 ps clock slew limit.
+     - minor
+     - Each macro gets a leaf buffer of its own, and the tree is rebalanced
+       before hold repair.
+     - Clock slew and skew of the clock tree run (not yet run)
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, no edge passed the clock
+       gates, so shift hold went unrepaired.
+     - minor
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off
+       modes hold it.
+     - Sign-off hold in ``shift`` at the fast corner (not yet run)
+   * - R12
+     - Spare cells conflict with the rule that every cell serves the
+       function.
+     - minor
+     - No spare cells. ECOs are scripts on the routed database.
+     - None needed
+   * - R13
+     - The size was counted at synthesis while tree, repair and hold
+       buffers add more.
+     - minor
+     - None. The size is the synthesized netlist's, and placed counts are
+       reported beside it.
+     - Runs table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Resume ignored headroom in use. An entry resumed after 100 cells left
+       with 300 cells still in headroom, and at the next pause the data in
+       flight found headroom full and was dropped.
+     - serious
+     - Resume also needs the entry's headroom occupancy to be zero.
+     - ``thresholds``
+   * - S2
+     - A packet dropped from an empty entry set the pause, and no release
+       could ever clear it, because the entry held no cells.
+     - serious
+     - Only a packet charged to headroom pauses an entry. Every paused entry
+       then holds cells, and its last release resumes it.
+     - ``thresholds``
+   * - S3
+     - Shared admits could take the reserve. With free cells at 5 and alpha
+       8, two 36-cell packets for empty entries passed and left 33 of 100
+       reserved cells.
+     - serious
+     - The pool's shared check holds shared admits to size minus reserve.
+       Only minimum and headroom admits may use the full size.
+     - ``pools``
+   * - S4
+     - A packet admitted by one space and refused by the other had no
+       defined release, so it either leaked or released cells of other
+       packets.
+     - serious
+     - The dequeue descriptor has a release bit, bucket and pool for each
+       space.
+     - ``split``
+   * - S5
+     - The buffer manager could not tell when the engine left reset, so its
+       first descriptors vanished in the synchronizer's cycles.
+     - serious
+     - A registered output ``dec_ready`` is high in exactly the cycles in
+       which descriptors are accepted.
+     - ``core_reset``
+   * - S6
+     - Reserved cells were subtracted twice once in use, so shared admission
+       stopped with the pool half empty.
+     - serious
+     - Each pool keeps a shared-only count, which the limit and the shared
+       check use.
+     - ``pools``
