@@ -31,6 +31,14 @@ module afc_cp (
   logic [127:0][9:0] countdown;
   logic [127:0]      countdown_clock;
   logic [127:0]      countdown_enable;
+  logic [127:0]      reload_hit;
+  logic [127:0]      count_hit;
+  logic [9:0]        reload_data;
+  logic [9:0]        count_data;
+
+  // Countdown read
+  logic [127:0]      read_select;
+  logic [9:0]        count_read;
 
   // Countdown view of each enqueue
   logic [9:0]        count2;
@@ -83,6 +91,19 @@ module afc_cp (
       return 16'h7FFF;
   endfunction
 
+  // Decode a queue number, gated by a valid
+  function automatic logic [127:0] decode128(input logic [6:0] index, input logic valid);
+    logic [15:0] high;
+    logic [7:0]  low;
+    for (int i = 0; i < 16; i++)
+      high[i] = valid & (index[6:3] == 4'(i));
+    for (int j = 0; j < 8; j++)
+      low[j] = index[2:0] == 3'(j);
+    for (int i = 0; i < 16; i++)
+      for (int j = 0; j < 8; j++)
+        decode128[8 * i + j] = high[i] & low[j];
+  endfunction
+
   // Flow tag pipeline
   always_ff @(posedge clk) begin
     tag1 <= flow_tag;
@@ -94,12 +115,20 @@ module afc_cp (
   end
 
   // Read the countdown with the macro read, edge 2
-  // A reload that lands at this edge is taken here, because the flops still show the old count.
+  // The read is an AND-OR on a one-hot decode of the index. A reload that lands at this edge is taken here, because the flops still show the old count.
+  assign read_select = decode128(enq_index1, 1'b1);
+
+  always_comb begin
+    count_read = '0;
+    for (int queue = 0; queue < 128; queue++)
+      count_read |= countdown[queue] & {10{read_select[queue]}};
+  end
+
   always_ff @(posedge clk) begin
     if (reload & (reload_index == enq_index1))
       count2 <= reload_interval;
     else
-      count2 <= countdown[enq_index1];
+      count2 <= count_read;
   end
 
   // Merge the counts in flight, edge 3
@@ -212,8 +241,14 @@ module afc_cp (
 
   // Countdown registers, one clock gate each
   // The reload wins at edge 7, because a queue that is reloaded is pending and its enqueues write no count.
+  // The gate holds the count, so the data is an AND-OR of the reset, reload and count terms with no hold term. The count term is also selected while scan_en holds the gates open, so a register without a reload loads the count whenever its gate is open.
+  assign reload_hit = decode128(reload_index, reload);
+  assign count_hit = decode128(enq_write_index, count_write);
+  assign reload_data = reload_interval & {10{~rst}};
+  assign count_data = count_next & {10{~rst}};
+
   for (genvar queue = 0; queue < 128; queue++) begin : gen_countdown
-    assign countdown_enable[queue] = rst | (reload & (reload_index == 7'(queue))) | (count_write & (enq_write_index == 7'(queue)));
+    assign countdown_enable[queue] = rst | reload_hit[queue] | count_hit[queue];
 
     afc_icg u_countdown_gate (
       .clk         (clk),
@@ -225,12 +260,7 @@ module afc_cp (
     logic [9:0] queue_count;
 
     always_ff @(posedge countdown_clock[queue]) begin
-      if (rst)
-        queue_count <= 10'd600;
-      else if (reload & (reload_index == 7'(queue)))
-        queue_count <= reload_interval;
-      else
-        queue_count <= count_next;
+      queue_count <= (reload_data & {10{reload_hit[queue]}}) | (count_data & {10{(count_hit[queue] | scan_en) & ~reload_hit[queue]}}) | (10'd600 & {10{rst}});
     end
 
     assign countdown[queue] = queue_count;
