@@ -1,0 +1,123 @@
+# Floorplan
+
+source flow/common.tcl
+
+# Load the synthesized netlist
+read_views
+read_verilog $results/1_synth.v
+link_design $design
+read_sdc constraints/afc_engine_flow.sdc
+set block [ord::get_db_block]
+
+# Sum the cell area, counting each flop at its scan twin's size
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R)$} [$master getName] -> drive vt]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / 1e6}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the die at 1.6:1 and the core for 54% utilization
+# The core top sits on a 2.16 um grid, a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that
+# macros flush with it keep their pins on track. The core bottom moves by whole rows to set the utilization.
+set utilization 0.54
+set aspect 1.6
+set margin 2.16
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {0.24 * floor((sqrt($core_target / $aspect) + 2 * $margin) / 0.24)}]
+while 1 {
+    set die_width [expr {$aspect * $die_height}]
+    set core_width [expr {0.054 * floor(($die_width - 2 * $margin) / 0.054 + 1e-6)}]
+    set core_top [expr {2.16 * floor(($die_height - $margin) / 2.16 + 1e-6)}]
+    set rows [expr {round($core_target / $core_width / 0.27)}]
+    set core_height [expr {0.27 * $rows}]
+    if {$core_top - $core_height >= $margin - 1e-6} {
+        break
+    }
+    set die_height [expr {$die_height + 0.24}]
+}
+set core_bottom [expr {$core_top - $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $core_bottom [expr {$margin + $core_width}] $core_top]
+source $platform/openRoad/make_tracks.tcl
+apply_settings
+
+# Find the register files by master and path
+set slots {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {u_(ing|egr)_tbl[./]u_([ed][01])[./]u_mem$} $name -> space copy]} {
+        error "floorplan: register file $name is not in a known slot"
+    }
+    dict set slots $space $copy $inst
+}
+foreach space {ing egr} {
+    foreach copy {e0 e1 d0 d1} {
+        if {![dict exists $slots $space $copy]} {
+            error "floorplan: no register file for $space $copy"
+        }
+    }
+}
+if {[llength $macros] != 8} {
+    error "floorplan: expected 8 register files, found [llength $macros]"
+}
+
+# Place each space as a 2x2 cluster flush with the north edge
+# The enqueue pair is mirrored so that its pins face the channel, as the dequeue pair's do.
+set macro_width 8.36
+set macro_height 33.6
+set channel 30.0
+dict set centre ing [expr {$margin + 0.25 * $core_width}]
+dict set centre egr [expr {$margin + 0.75 * $core_width}]
+foreach space {ing egr} {
+    set middle [expr {0.432 * round([dict get $centre $space] / 0.432)}]
+    set left_x [expr {$middle - $channel / 2 - $macro_width}]
+    set right_x [expr {$middle + $channel / 2}]
+    set upper_y [expr {$core_top - $macro_height}]
+    set lower_y [expr {$core_top - 2 * $macro_height}]
+    foreach {copy x y orientation} [list e0 $left_x $upper_y MY e1 $left_x $lower_y MY \
+                                         d0 $right_x $upper_y R0 d1 $right_x $lower_y R0] {
+        set inst [dict get $slots $space $copy]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        $inst setPlacementStatus FIRM
+    }
+
+    # Keep the global placer out of the channel mouth
+    # The blockage is soft, so repair buffers may still land there.
+    set mouth_y [expr {$lower_y - 2.0}]
+    create_blockage -region [list [expr {$left_x + $macro_width + 2.0}] [expr {$mouth_y - 4.0}] \
+                                  [expr {$right_x - 2.0}] [expr {$mouth_y + 2.0}]] -soft
+}
+
+# Insert taps and cut the rows 2 um clear of the macros
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 \
+    -halo_width_y 2
+
+# Record the floorplan
+write_db $results/2_1_floorplan.odb
+set report [open $reports/2_1_floorplan.rpt w]
+report_line $report [format "synthesized cell area with scan flops: %.1f um2" $cell_area]
+report_line $report [format "register file area: %.1f um2" $macro_area]
+report_line $report [format "die: %.3f x %.3f um, core: %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+report_line $report [format "starting utilization: %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    report_line $report [format "%-28s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]]
+}
+close $report
