@@ -1,0 +1,72 @@
+# Admission and flow-control engine: sign-off configuration
+include = "signoff/afc_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/final/afc_engine.odb"
+gds = "build/flow/final/afc_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afc_engine.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afc_engine.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# The kit ships this macro with a model whose ports differ from its LEF
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.sv"]
+
+# Scan is added in the layout: flops swapped for their scan twins and stitched into chains
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches 17 chains after placement, so scan_in and scan_out are rewired in the layout only"
+
+# Port drivers and loads, as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "cnm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = "pfc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan ports take 40% of their clock's period each way
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
