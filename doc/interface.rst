@@ -286,7 +286,7 @@ reset.
      - ``ID``
      - RO
      - 0xAFC001nn
-     - Block identifier, version 1, ``nn`` = ``N_PROFILES``
+     - Block identifier, version 1, ``nn`` = ``N_PROFILES`` in binary
    * - 0x001
      - ``STATUS``
      - W1C
@@ -401,7 +401,7 @@ reset.
      - RW
      - 0
      - Profile of ingress entry *e* = 8 * port + priority group. A
-       value at or beyond ``N_PROFILES`` is not written.
+       value at or beyond ``N_PROFILES`` (all 32 bits compared) is not written.
    * - 0x280 + e
      - ``EGR_PROFILE[e]``
      - RW

@@ -38,8 +38,12 @@ module afc_csr #(
   logic [11:0] held_address;
   logic [31:0] held_data;
   logic        request_core;
+  logic        capture;
+  logic        access_pending;
+  logic        core_write;
+  logic [11:0] core_address;
+  logic [31:0] core_data;
   logic        acknowledge_core;
-  logic        access;
   logic        acknowledge_return;
   logic        read_load;
   logic [31:0] read_data;
@@ -51,7 +55,7 @@ module afc_csr #(
   logic        error_space;
   logic [6:0]  error_entry;
 
-  // Request register
+  // Register the request
   // A new request waits until the acknowledge of the last one has drained, so that an access cut short by a port reset cannot complete the next one early.
   assign request_start = csr_req & ~request & ~acknowledge_return & ~rst_csr;
 
@@ -78,20 +82,39 @@ module afc_csr #(
     .data_out (request_core)
   );
 
+  // Copy the held access into the core
+  // The copy is enabled by the synchronized request because the held registers belong to clk_csr. The register bus and the read multiplexers behind it then see only core registers.
+  assign capture = request_core & ~acknowledge_core & ~access_pending;
+
+  always_ff @(posedge clk_core) begin
+    if (capture) begin
+      core_write <= held_write;
+      core_address <= held_address;
+      core_data <= held_data;
+    end
+  end
+
+  // Perform the access at the next edge
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      access_pending <= 1'b0;
+    else
+      access_pending <= capture;
+  end
+
   // Acknowledge in the core
   always_ff @(posedge clk_core) begin
     if (rst_core)
       acknowledge_core <= 1'b0;
     else
-      acknowledge_core <= request_core;
+      acknowledge_core <= access_pending | (acknowledge_core & request_core);
   end
 
   // Drive the register bus
-  assign access = request_core & ~acknowledge_core & ~rst_core;
-  assign reg_wr = access & held_write;
-  assign reg_rd = access & ~held_write;
-  assign reg_addr = held_address;
-  assign reg_wdata = held_data;
+  assign reg_wr = access_pending & core_write & ~rst_core;
+  assign reg_rd = access_pending & ~core_write & ~rst_core;
+  assign reg_addr = core_address;
+  assign reg_wdata = core_data;
 
   // Decode own writes
   assign own_write = reg_wr & (reg_addr[11:2] == 10'd0);

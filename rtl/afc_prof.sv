@@ -44,48 +44,40 @@ module afc_prof #(
   logic [19:0]            qeq_next;
   logic [2:0]             shift_next;
   logic [INDEX_WIDTH-1:0] index_next;
-  logic                   profile_write;
   logic                   index_write;
 
   logic [19:0]            ing_min [N_PROFILES];
   logic [19:0]            ing_headroom [N_PROFILES];
   logic [19:0]            ing_hyst [N_PROFILES];
-  logic [3:0]             ing_alpha [N_PROFILES];
   logic [3:0]             ing_alpha_clamped [N_PROFILES];
   logic [19:0]            egr_min [N_PROFILES];
-  logic [3:0]             egr_alpha [N_PROFILES];
   logic [3:0]             egr_alpha_clamped [N_PROFILES];
   logic [19:0]            egr_qeq [N_PROFILES];
   logic [2:0]             egr_cp_shift [N_PROFILES];
+  logic [31:0]            profile_rdata [N_PROFILES];
 
-  logic [INDEX_WIDTH-1:0] ing_index [128];
-  logic [INDEX_WIDTH-1:0] egr_index [128];
+  logic [INDEX_WIDTH-1:0] table_index [2][128];
+  logic [INDEX_WIDTH-1:0] table_rdata [2][128];
 
-  logic [N_PROFILES-1:0]  ing_enq_select;
-  logic [N_PROFILES-1:0]  ing_deq_select;
-  logic [N_PROFILES-1:0]  egr_enq_select;
-  logic [N_PROFILES-1:0]  egr_deq_select;
+  logic [6:0]             lookup_entry [4];
+  logic [N_PROFILES-1:0]  lookup_select [4];
 
-  logic [3:0]             profile_number;
-  logic                   profile_present;
-  logic [INDEX_WIDTH-1:0] profile_read;
+  logic [31:0]            fields_rdata;
+  logic [INDEX_WIDTH-1:0] index_rdata;
 
   // Next values, shared by every register of a kind
-  // Each register has its own clock gate, which also opens in reset, so the flops need no hold or reset multiplexer.
+  // Each register has its own clock gate, which also opens in reset. The flops then need no hold or reset multiplexer.
   assign cells_next = rst ? 20'd0 : reg_wdata[19:0];
   assign alpha_next = rst ? 4'd7 : reg_wdata[3:0];
   assign qeq_next = rst ? 20'd104 : reg_wdata[19:0];
   assign shift_next = rst ? 3'd0 : reg_wdata[2:0];
   assign index_next = rst ? '0 : reg_wdata[INDEX_WIDTH-1:0];
 
-  // Decode writes
-  assign profile_write = reg_wr & (reg_addr[11:8] == 4'h1);
-  assign index_write = reg_wr & (reg_addr[11:8] == 4'h2) & (reg_wdata < 32'(N_PROFILES));
-
-  // Profile registers
+  // Store the profiles
+  // Each register word has its own address match, which both loads it and selects it for a read.
   for (genvar profile = 0; profile < N_PROFILES; profile++) begin : g_profile
-    logic [3:0]  ing_load;
-    logic [3:0]  egr_load;
+    logic [3:0]  ing_match;
+    logic [3:0]  egr_match;
     logic [3:0]  ing_clock;
     logic [3:0]  egr_clock;
     logic [19:0] min_ingress;
@@ -96,21 +88,23 @@ module afc_prof #(
     logic [3:0]  alpha_egress;
     logic [19:0] queue_equilibrium;
     logic [2:0]  feedback_shift;
+    logic [31:0] ing_word [4];
+    logic [31:0] egr_word [4];
 
     for (genvar word = 0; word < 4; word++) begin : g_word
-      assign ing_load[word] = rst | (profile_write & (reg_addr[7:0] == {2'd0, 4'(profile), 2'(word)}));
-      assign egr_load[word] = rst | (profile_write & (reg_addr[7:0] == {2'd1, 4'(profile), 2'(word)}));
+      assign ing_match[word] = reg_addr == {4'h1, 2'd0, 4'(profile), 2'(word)};
+      assign egr_match[word] = reg_addr == {4'h1, 2'd1, 4'(profile), 2'(word)};
 
       afc_icg u_ing_gate (
         .clk         (clk),
-        .enable      (ing_load[word]),
+        .enable      (rst | (reg_wr & ing_match[word])),
         .test_enable (scan_en),
         .gated_clk   (ing_clock[word])
       );
 
       afc_icg u_egr_gate (
         .clk         (clk),
-        .enable      (egr_load[word]),
+        .enable      (rst | (reg_wr & egr_match[word])),
         .test_enable (scan_en),
         .gated_clk   (egr_clock[word])
       );
@@ -129,59 +123,78 @@ module afc_prof #(
     assign ing_min[profile] = min_ingress;
     assign ing_headroom[profile] = headroom;
     assign ing_hyst[profile] = hysteresis;
-    assign ing_alpha[profile] = alpha_ingress;
     assign egr_min[profile] = min_egress;
-    assign egr_alpha[profile] = alpha_egress;
     assign egr_qeq[profile] = queue_equilibrium;
     assign egr_cp_shift[profile] = feedback_shift;
 
     // Clamp alpha codes above 10
     // The clamp sits on the register side of the lookup multiplexer to keep it out of the limit path.
-    assign ing_alpha_clamped[profile] = (ing_alpha[profile] > 4'd10) ? 4'd10 : ing_alpha[profile];
-    assign egr_alpha_clamped[profile] = (egr_alpha[profile] > 4'd10) ? 4'd10 : egr_alpha[profile];
+    assign ing_alpha_clamped[profile] = (alpha_ingress > 4'd10) ? 4'd10 : alpha_ingress;
+    assign egr_alpha_clamped[profile] = (alpha_egress > 4'd10) ? 4'd10 : alpha_egress;
+
+    // Read the addressed word
+    assign ing_word[0] = {12'd0, min_ingress};
+    assign ing_word[1] = {12'd0, headroom};
+    assign ing_word[2] = {12'd0, hysteresis};
+    assign ing_word[3] = {28'd0, alpha_ingress};
+    assign egr_word[0] = {12'd0, min_egress};
+    assign egr_word[1] = {28'd0, alpha_egress};
+    assign egr_word[2] = {12'd0, queue_equilibrium};
+    assign egr_word[3] = {29'd0, feedback_shift};
+
+    always_comb begin
+      profile_rdata[profile] = '0;
+      for (int word = 0; word < 4; word++) begin
+        profile_rdata[profile] |= ing_word[word] & {32{ing_match[word]}};
+        profile_rdata[profile] |= egr_word[word] & {32{egr_match[word]}};
+      end
+    end
   end
 
-  // Profile index of every entry
-  for (genvar entry = 0; entry < 128; entry++) begin : g_entry
-    logic                   ing_load;
-    logic                   egr_load;
-    logic                   ing_clock;
-    logic                   egr_clock;
-    logic [INDEX_WIDTH-1:0] ing_profile;
-    logic [INDEX_WIDTH-1:0] egr_profile;
+  // Store the profile index of every entry
+  assign index_write = reg_wr & (reg_wdata < 32'(N_PROFILES));
 
-    assign ing_load = rst | (index_write & (reg_addr[7:0] == {1'b0, 7'(entry)}));
-    assign egr_load = rst | (index_write & (reg_addr[7:0] == {1'b1, 7'(entry)}));
+  for (genvar space = 0; space < 2; space++) begin : g_space
+    for (genvar entry = 0; entry < 128; entry++) begin : g_entry
+      logic                   match;
+      logic                   gated_clock;
+      logic [INDEX_WIDTH-1:0] profile;
 
-    afc_icg u_ing_gate (
-      .clk         (clk),
-      .enable      (ing_load),
-      .test_enable (scan_en),
-      .gated_clk   (ing_clock)
-    );
+      assign match = reg_addr == {4'h2, 1'(space), 7'(entry)};
 
-    afc_icg u_egr_gate (
-      .clk         (clk),
-      .enable      (egr_load),
-      .test_enable (scan_en),
-      .gated_clk   (egr_clock)
-    );
+      afc_icg u_gate (
+        .clk         (clk),
+        .enable      (rst | (index_write & match)),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clock)
+      );
 
-    always_ff @(posedge ing_clock) ing_profile <= index_next;
-    always_ff @(posedge egr_clock) egr_profile <= index_next;
+      always_ff @(posedge gated_clock) profile <= index_next;
 
-    assign ing_index[entry] = ing_profile;
-    assign egr_index[entry] = egr_profile;
+      assign table_index[space][entry] = profile;
+      assign table_rdata[space][entry] = profile & {INDEX_WIDTH{match}};
+    end
   end
 
-  // Register the profile of each lookup, edge 2
-  // The index is kept one-hot so that the field multiplexer behind it is a single AND-OR level.
-  always_ff @(posedge clk) begin
-    for (int profile = 0; profile < N_PROFILES; profile++) begin
-      ing_enq_select[profile] <= ing_index[ing_enq_entry] == INDEX_WIDTH'(profile);
-      ing_deq_select[profile] <= ing_index[ing_deq_entry] == INDEX_WIDTH'(profile);
-      egr_enq_select[profile] <= egr_index[egr_enq_entry] == INDEX_WIDTH'(profile);
-      egr_deq_select[profile] <= egr_index[egr_deq_entry] == INDEX_WIDTH'(profile);
+  // Look up the profile of each entry, edge 2
+  // The profile is registered one-hot, which makes the field multiplexer behind it a single AND-OR level.
+  assign lookup_entry[0] = ing_enq_entry;
+  assign lookup_entry[1] = ing_deq_entry;
+  assign lookup_entry[2] = egr_enq_entry;
+  assign lookup_entry[3] = egr_deq_entry;
+
+  for (genvar lookup = 0; lookup < 4; lookup++) begin : g_lookup
+    logic [INDEX_WIDTH-1:0] profile_index;
+
+    always_comb begin
+      profile_index = '0;
+      for (int entry = 0; entry < 128; entry++)
+        profile_index |= table_index[lookup / 2][entry] & {INDEX_WIDTH{lookup_entry[lookup] == 7'(entry)}};
+    end
+
+    always_ff @(posedge clk) begin
+      for (int profile = 0; profile < N_PROFILES; profile++)
+        lookup_select[lookup][profile] <= profile_index == INDEX_WIDTH'(profile);
     end
   end
 
@@ -196,14 +209,14 @@ module afc_prof #(
     ing_deq_hyst = '0;
     ing_deq_alpha = '0;
     for (int profile = 0; profile < N_PROFILES; profile++) begin
-      ing_enq_min |= ing_min[profile] & {20{ing_enq_select[profile]}};
-      ing_enq_headroom |= ing_headroom[profile] & {20{ing_enq_select[profile]}};
-      ing_enq_hyst |= ing_hyst[profile] & {20{ing_enq_select[profile]}};
-      ing_enq_alpha |= ing_alpha_clamped[profile] & {4{ing_enq_select[profile]}};
-      ing_deq_min |= ing_min[profile] & {20{ing_deq_select[profile]}};
-      ing_deq_headroom |= ing_headroom[profile] & {20{ing_deq_select[profile]}};
-      ing_deq_hyst |= ing_hyst[profile] & {20{ing_deq_select[profile]}};
-      ing_deq_alpha |= ing_alpha_clamped[profile] & {4{ing_deq_select[profile]}};
+      ing_enq_min |= ing_min[profile] & {20{lookup_select[0][profile]}};
+      ing_enq_headroom |= ing_headroom[profile] & {20{lookup_select[0][profile]}};
+      ing_enq_hyst |= ing_hyst[profile] & {20{lookup_select[0][profile]}};
+      ing_enq_alpha |= ing_alpha_clamped[profile] & {4{lookup_select[0][profile]}};
+      ing_deq_min |= ing_min[profile] & {20{lookup_select[1][profile]}};
+      ing_deq_headroom |= ing_headroom[profile] & {20{lookup_select[1][profile]}};
+      ing_deq_hyst |= ing_hyst[profile] & {20{lookup_select[1][profile]}};
+      ing_deq_alpha |= ing_alpha_clamped[profile] & {4{lookup_select[1][profile]}};
     end
   end
 
@@ -218,50 +231,29 @@ module afc_prof #(
     egr_deq_qeq = '0;
     egr_deq_cp_shift = '0;
     for (int profile = 0; profile < N_PROFILES; profile++) begin
-      egr_enq_min |= egr_min[profile] & {20{egr_enq_select[profile]}};
-      egr_enq_alpha |= egr_alpha_clamped[profile] & {4{egr_enq_select[profile]}};
-      egr_enq_qeq |= egr_qeq[profile] & {20{egr_enq_select[profile]}};
-      egr_enq_cp_shift |= egr_cp_shift[profile] & {3{egr_enq_select[profile]}};
-      egr_deq_min |= egr_min[profile] & {20{egr_deq_select[profile]}};
-      egr_deq_alpha |= egr_alpha_clamped[profile] & {4{egr_deq_select[profile]}};
-      egr_deq_qeq |= egr_qeq[profile] & {20{egr_deq_select[profile]}};
-      egr_deq_cp_shift |= egr_cp_shift[profile] & {3{egr_deq_select[profile]}};
+      egr_enq_min |= egr_min[profile] & {20{lookup_select[2][profile]}};
+      egr_enq_alpha |= egr_alpha_clamped[profile] & {4{lookup_select[2][profile]}};
+      egr_enq_qeq |= egr_qeq[profile] & {20{lookup_select[2][profile]}};
+      egr_enq_cp_shift |= egr_cp_shift[profile] & {3{lookup_select[2][profile]}};
+      egr_deq_min |= egr_min[profile] & {20{lookup_select[3][profile]}};
+      egr_deq_alpha |= egr_alpha_clamped[profile] & {4{lookup_select[3][profile]}};
+      egr_deq_qeq |= egr_qeq[profile] & {20{lookup_select[3][profile]}};
+      egr_deq_cp_shift |= egr_cp_shift[profile] & {3{lookup_select[3][profile]}};
     end
   end
 
   // Read back
-  assign profile_number = reg_addr[5:2];
-  assign profile_present = 32'(profile_number) < N_PROFILES;
-  assign profile_read = profile_number[INDEX_WIDTH-1:0];
-
   always_comb begin
-    prof_rdata = '0;
-    if ((reg_addr[11:8] == 4'h1) & profile_present) begin
-      case (reg_addr[7:6])
-        2'd0: begin
-          case (reg_addr[1:0])
-            2'd0: prof_rdata = {12'd0, ing_min[profile_read]};
-            2'd1: prof_rdata = {12'd0, ing_headroom[profile_read]};
-            2'd2: prof_rdata = {12'd0, ing_hyst[profile_read]};
-            default: prof_rdata = {28'd0, ing_alpha[profile_read]};
-          endcase
-        end
-        2'd1: begin
-          case (reg_addr[1:0])
-            2'd0: prof_rdata = {12'd0, egr_min[profile_read]};
-            2'd1: prof_rdata = {28'd0, egr_alpha[profile_read]};
-            2'd2: prof_rdata = {12'd0, egr_qeq[profile_read]};
-            default: prof_rdata = {29'd0, egr_cp_shift[profile_read]};
-          endcase
-        end
-        default: prof_rdata = '0;
-      endcase
-    end else if (reg_addr[11:8] == 4'h2) begin
-      if (reg_addr[7])
-        prof_rdata = 32'(egr_index[reg_addr[6:0]]);
-      else
-        prof_rdata = 32'(ing_index[reg_addr[6:0]]);
+    fields_rdata = '0;
+    index_rdata = '0;
+    for (int profile = 0; profile < N_PROFILES; profile++)
+      fields_rdata |= profile_rdata[profile];
+    for (int entry = 0; entry < 128; entry++) begin
+      index_rdata |= table_rdata[0][entry];
+      index_rdata |= table_rdata[1][entry];
     end
   end
+
+  assign prof_rdata = fields_rdata | 32'(index_rdata);
 
 endmodule
