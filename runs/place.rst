@@ -1,0 +1,53 @@
+Placed design
+=============
+
+The placed design of place-4 meets setup at SS with ideal clocks, with 20 ps
+to spare, on the designed floorplan (die 216.6 x 135.4 um, 1.6:1, 54%
+starting utilization, target density 0.69).
+
+.. image:: place.png
+
+Worst paths
+-----------
+
+place-3 missed by 65.5 ps. Its worst paths ran from the core reset
+synchronizer and from the register address into the drop-counter
+incrementer, a 32-bit ripple chain behind a 128:1 selection::
+
+    -65.5 ps  u_sync_core_reset.data_out -> u_stats.g_space[1].incremented[22]
+    -64.8 ps  u_csr.reg_addr[2] -> u_stats.g_space[0].incremented[1]
+    -63.9 ps  u_egr_pool.gen_pool[0].shared[3] -> u_egr_adm.shared_room[19]
+
+Between the two runs the statistics unit was reworked to select the counter
+through a one-hot AND-OR, and the placement stage gained a second setup
+repair. place-4 then met timing, with the increment register to counter
+paths worst::
+
+    20.3 ps  u_stats.g_space[1].increment[107] -> u_stats.g_space[1].g_entry[54].value[26]
+    20.7 ps  u_ing_pool shared count -> u_ing_adm.shared_room
+
+The decision loops, which the plan named as the critical path, are not
+among the worst twenty paths.
+
+Congestion
+----------
+
+A trial global route of place-4 (clock nets left out) used 46% of the
+resources with 26 overflows, 13 of them on M6::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      716550     451595    63.02%  3
+    M3      934304     571332    61.15%  1
+    M4      717517     348056    48.51%  4
+    M5      705562     269770    38.23%  5
+    M6      479002     199835    41.72%  13
+    M7      510925      28679     5.61%  0
+
+place-3 overflowed by 12,820 at target density 0.70, before the cell count
+fell.
+
+Not checked here
+----------------
+
+Hold is reported with ideal clocks before any repair. Scan, the clock tree
+and routing follow in later stages.
