@@ -70,3 +70,29 @@ output_ns = [0.0, 2.5]
 name = "scan_*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_csr_n"]
+reason = "each reset pin is sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request"]
+reason = "the registered request enters clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.acknowledge_core"]
+reason = "the core acknowledge returns to clk_csr through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.held_write", "u_csr.held_address", "u_csr.held_data"]
+reason = "held from the request until the acknowledge, and copied into the core only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data"]
+reason = "held in the core between accesses, and loaded into csr_rdata only when the synchronized acknowledge rises"
