@@ -24,6 +24,7 @@ module afc_tb;
   logic         csr_we;
   logic [11:0]  csr_addr;
   logic [31:0]  csr_wdata;
+  logic         scan_mode;
 
   // Engine outputs
   logic         dut_dec_ready;
@@ -76,7 +77,7 @@ module afc_tb;
     .csr_ack       (dut_csr_ack),
     .csr_rdata     (dut_csr_rdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (17'd0),
     .scan_out      (dut_scan_out)
   );
@@ -724,6 +725,7 @@ module afc_tb;
 
   task automatic start_up();
     idle_pins();
+    scan_mode = 0;
     csr_req = 0;
     csr_we = 0;
     csr_addr = 0;
@@ -1361,6 +1363,55 @@ module afc_tb;
     expect_egr(ids[2], 1, 0, 0, "one cell admitted after the release");
     spaced_deq(egr_release(15, 1, 1, 3, 100));
 
+    // A reserve over the size leaves no shared room, and the minimum still takes cells within the size
+    $display("PHASE reserve larger than the pool size");
+    set_ing_profile(2, 40, 0, 0, 7);
+    set_egr_profile(2, 40, 7, 104, 0);
+    csr_write(profile_index_addr(ING, 8 * 13 + 0), 2);
+    csr_write(profile_index_addr(EGR, 8 * 13 + 0), 2);
+    set_pool(ING, 2, 200, 0);
+    set_pool(EGR, 2, 200, 0);
+    idle(4);
+    send(1, ing_desc(13, 1, 2, 2560), 1, egr_desc(13, 1, 2, 2560, 0), 0, 0, ids[0]);
+    idle(5);
+    expect_ing(ids[0], 1, 0, 0, "10 shared cells before the reserve is raised");
+    expect_egr(ids[0], 1, 0, 0, "10 egress shared cells before the reserve is raised");
+    csr_write(pool_reserve_addr(ING, 2), 300);
+    csr_write(pool_reserve_addr(EGR, 2), 300);
+    idle(4);
+    send(1, ing_desc(13, 2, 2, 100), 1, egr_desc(13, 2, 2, 100, 0), 0, 0, ids[1]);
+    idle(5);
+    send(1, ing_desc(13, 0, 2, 10240), 1, egr_desc(13, 0, 2, 10240, 0), 0, 0, ids[2]);
+    idle(5);
+    send(1, ing_desc(13, 0, 2, 100), 1, egr_desc(13, 0, 2, 100, 0), 0, 0, ids[3]);
+    idle(5);
+    expect_ing(ids[1], 3, 1, 0, "one shared cell refused with the reserve over the size");
+    expect_egr(ids[1], 3, 1, 0, "one egress shared cell refused with the reserve over the size");
+    expect_ing(ids[2], 0, 0, 0, "40 minimum cells admitted with the reserve over the size");
+    expect_egr(ids[2], 0, 0, 0, "40 egress minimum cells admitted with the reserve over the size");
+    expect_ing(ids[3], 3, 1, 0, "one cell past the minimum refused");
+    expect_egr(ids[3], 3, 1, 0, "one egress cell past the minimum refused");
+
+    // A zero-cell packet fails the full check of a pool over its size, so only the shared check,
+    // S = 10 against a room clamped at zero, stands between it and a shared admit.
+    csr_write(pool_size_addr(ING, 2), 40);
+    csr_write(pool_size_addr(EGR, 2), 40);
+    idle(4);
+    send(1, ing_desc(13, 2, 2, 0), 1, egr_desc(13, 2, 2, 0, 0), 0, 0, ids[4]);
+    idle(5);
+    expect_ing(ids[4], 3, 1, 0, "zero cells refused by the shared check with the reserve over the size");
+    expect_egr(ids[4], 3, 1, 0, "zero egress cells refused by the shared check with the reserve over the size");
+    csr_expect(pool_shared_addr(ING, 2), 10, "ingress shared part of pool 2 unchanged");
+    csr_expect(pool_shared_addr(EGR, 2), 10, "egress shared part of pool 2 unchanged");
+
+    // Release and restore pool 2
+    spaced_deq(deq_desc(1, 13, 1, 1, 2, 1, 13, 1, 1, 2, 2560));
+    spaced_deq(deq_desc(1, 13, 0, 0, 2, 1, 13, 0, 0, 2, 10240));
+    set_pool(ING, 2, 8192, 0);
+    set_pool(EGR, 2, 8192, 0);
+    csr_expect(pool_occ_addr(ING, 2), 0, "ingress pool 2 empty");
+    csr_expect(pool_occ_addr(EGR, 2), 0, "egress pool 2 empty");
+
     // Alpha 8 of a pool of 2^20 - 1 cells gives a limit at its ceiling
     $display("PHASE limit at its 20-bit ceiling");
     set_pool(ING, 3, 20'hFFFFF, 0);
@@ -1520,6 +1571,81 @@ module afc_tb;
     run_traffic(1500);
     drain(4000);
     csr_expect(ADDR_STATUS, 0, "no event after the second reset");
+
+    test_scan_hold();
+  endtask
+
+  // Macro holds in scan mode
+
+  task automatic enqueue_both(input int port, input int group, input int length, output longint id);
+    send(1, ing_desc(port, group, 0, length), 1, egr_desc(port, group, 0, length, 0), 0, 0, id);
+    idle(5);
+  endtask
+
+  task automatic release_both(input int port, input int group, input int length);
+    spaced_deq(deq_desc(1, port, group, 0, 0, 1, port, group, 0, 0, length));
+  endtask
+
+  // Entry P (port 10) tests the enqueue pair and entry R (port 11) the dequeue pair, in both spaces.
+  // A macro whose read enable is off keeps its last output, so the last reads before scan mode are
+  // arranged to leave clean rows there: P after its first charge, R after its first release.
+  task automatic test_scan_hold();
+    longint id;
+
+    $display("PHASE macro writes held off in scan mode");
+    core_reset_pulse(4);
+    while (dut_dec_ready !== 1'b1) tick();
+    csr_write(ing_prof_addr(0, 0), 16);
+    csr_write(egr_prof_addr(0, 0), 16);
+    idle(4);
+
+    // Load R with 8 cells less 2 + 2 released, and P with 4 + 4 cells
+    enqueue_both(11, 2, 2048, id);
+    enqueue_both(10, 1, 1024, id);
+    enqueue_both(10, 1, 1024, id);
+    expect_ing(id, 0, 0, 0, "P holds 8 minimum cells");
+    expect_egr(id, 0, 0, 0, "egress P holds 8 minimum cells");
+    release_both(11, 2, 512);
+    release_both(11, 2, 512);
+    idle(4);
+
+    // The model has no scan mode and would apply the descriptors below, so comparison
+    // stays off until a core reset has brought both back to the same state.
+    compare_on = 0;
+    scan_mode = 1;
+    idle(2);
+    send(1, ing_desc(10, 1, 0, 3072), 1, egr_desc(10, 1, 0, 3072, 0), 1, deq_desc(1, 11, 2, 0, 0, 1, 11, 2, 0, 0, 1024), id);
+    idle(8);
+    scan_mode = 0;
+    idle(8);
+
+    // Check the dequeue side copies: P still holds 8 cells, R still holds 4
+    release_both(10, 1, 3072);
+    csr_expect(ADDR_STATUS, 32'h0C, "12 cells released from P clamp at the 8 charged before scan mode");
+    csr_write(ADDR_STATUS, 32'h0C);
+    release_both(11, 2, 768);
+    csr_expect(ADDR_STATUS, 0, "3 cells released from R fit the 4 left before scan mode");
+
+    // Check the enqueue side copies: P is now empty and R holds 1 cell, against a minimum of 16
+    enqueue_both(10, 1, 4096, id);
+    expect_ing(id, 0, 0, 0, "16 cells fill the emptied minimum of P");
+    expect_egr(id, 0, 0, 0, "16 egress cells fill the emptied minimum of P");
+    enqueue_both(11, 2, 4096, id);
+    expect_ing(id, 1, 0, 0, "16 cells over the one cell left in R go to shared");
+    expect_egr(id, 1, 0, 0, "16 egress cells over the one cell left in R go to shared");
+
+    // Resume comparison after a core reset, once a read has set both read data registers alike
+    $display("PHASE core reset after scan mode, comparison resumed");
+    core_reset_pulse(4);
+    while (dut_dec_ready !== 1'b1) tick();
+    csr_expect(pool_occ_addr(ING, 0), 0, "ingress pool 0 cleared by the reset");
+    compare_on = 1;
+    traffic_defaults();
+    gen_deq_percent = 60;
+    run_traffic(600);
+    drain(2000);
+    expect_empty("after the scan mode phase");
+    csr_expect(ADDR_STATUS, 0, "no event after scan mode");
   endtask
 
   // Register port reset alone test
