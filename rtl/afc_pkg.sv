@@ -3,6 +3,6 @@
 package afc_pkg;
 
   // Profiles per space, accepted from 4 to 16
-  localparam int N_PROFILES = 8;
+  localparam int N_PROFILES = 4;
 
 endpackage

@@ -19,6 +19,9 @@ module afc_stats (
   logic [6:0]  incoming [2];
   logic [31:0] space_rdata [2];
 
+  localparam int GROUPS = 16;
+  localparam int GROUP_SIZE = 128 / GROUPS;
+
   assign incoming_valid[0] = ing_drop_vld;
   assign incoming_valid[1] = egr_drop_vld;
   assign incoming[0] = ing_drop_entry;
@@ -32,13 +35,8 @@ module afc_stats (
     logic [127:0] address_match;
     logic [127:0] increment;
     logic [6:0]   drop_entry;
-    logic [31:0]  picked;
-    logic         picked_zero;
-    logic [31:0]  current;
-    logic [31:0]  ones_below;
-    logic [31:0]  incremented;
     logic         clear_hit;
-    logic [31:0]  next;
+    logic [31:0]  group_next [GROUPS];
     logic [31:0]  addressed;
     logic         addressed_zero;
 
@@ -53,31 +51,40 @@ module afc_stats (
       end
     end
 
-    // Select the counter of the registered drop
-    // The read-as-zero flag is applied once after the selection to keep it out of every term of the AND-OR.
-    always_comb begin
-      picked = '0;
-      picked_zero = 1'b0;
-      for (int entry = 0; entry < 128; entry++) begin
-        picked |= count[entry] & {32{increment[entry]}};
-        picked_zero |= reads_zero[entry] & increment[entry];
-      end
-    end
-
-    assign current = picked_zero ? 32'd0 : picked;
-
-    // Add one, saturating
-    assign ones_below[0] = 1'b1;
-
-    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_carry
-      assign ones_below[bit_index] = &current[bit_index - 1:0];
-    end
-
-    assign incremented = (current ^ ones_below) | {32{&current}};
-
     // Restart from one on a clear at the same edge
     assign clear_hit = reg_wr & (reg_addr == {4'h4, 1'(space), drop_entry});
-    assign next = clear_hit ? 32'd1 : incremented;
+
+    // Increment within each group of counters
+    // Each group selects, increments and drives only its own counters. The groups without the drop compute a value that none of their counters loads.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [31:0] picked;
+      logic        picked_zero;
+      logic [31:0] ones_below;
+      logic [31:0] incremented;
+
+      // Select the counter of the registered drop
+      always_comb begin
+        picked = '0;
+        picked_zero = 1'b0;
+        for (int offset = 0; offset < GROUP_SIZE; offset++) begin
+          picked |= count[group * GROUP_SIZE + offset] & {32{increment[group * GROUP_SIZE + offset]}};
+          picked_zero |= reads_zero[group * GROUP_SIZE + offset] & increment[group * GROUP_SIZE + offset];
+        end
+      end
+
+      // Add one, saturating
+      assign ones_below[0] = 1'b1;
+
+      for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_carry
+        assign ones_below[bit_index] = &picked[bit_index - 1:0];
+      end
+
+      assign incremented = (picked ^ ones_below) | {32{&picked}};
+
+      // Load one after a clear or a count that reads as zero
+      // The read-as-zero flag bypasses the incrementer because a zero count always becomes one.
+      assign group_next[group] = (clear_hit | picked_zero) ? 32'd1 : incremented;
+    end
 
     // Store the counts, written at edge 6
     for (genvar entry = 0; entry < 128; entry++) begin : g_entry
@@ -99,7 +106,7 @@ module afc_stats (
       );
 
       always_ff @(posedge gated_clock) begin
-        value <= next;
+        value <= group_next[entry / GROUP_SIZE];
         empty <= rst | ~increment[entry];
       end
 
