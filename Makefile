@@ -28,10 +28,28 @@ PINS_STAMP := $(BUILD)/stamps/pins-$(call digest,$(FLOORPLAN_STAMP),$(PINS_INPUT
 PDN_INPUTS = flow/common.tcl flow/pdn.tcl
 PDN_STAMP := $(BUILD)/stamps/pdn-$(call digest,$(PINS_STAMP),$(PDN_INPUTS))
 
-PLACE_INPUTS = flow/common.tcl flow/place.tcl
-PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(PDN_STAMP),$(PLACE_INPUTS))
+SCAN_INPUTS = flow/common.tcl flow/scan.tcl
+SCAN_STAMP := $(BUILD)/stamps/scan-$(call digest,$(PDN_STAMP),$(SCAN_INPUTS))
 
-.PHONY: cell-list synth floorplan pins pdn place south-pins
+PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(SCAN_STAMP),$(PLACE_INPUTS))
+
+CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl
+CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
+
+ROUTE_INPUTS = flow/common.tcl flow/corners.tcl flow/route.tcl
+ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(CTS_STAMP),$(ROUTE_INPUTS))
+
+FINISH_INPUTS = flow/common.tcl flow/corners.tcl flow/finish.tcl
+FINISH_STAMP := $(BUILD)/stamps/finish-$(call digest,$(ROUTE_STAMP),$(FINISH_INPUTS))
+
+ECO_INPUTS = flow/common.tcl flow/corners.tcl flow/eco.tcl
+ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP),$(ECO_INPUTS))
+
+VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl
+VIEWS_STAMP := $(BUILD)/stamps/views-$(call digest,$(ECO_STAMP),$(VIEWS_INPUTS))
+
+.PHONY: cell-list synth floorplan pins pdn scan place cts route finish eco gds views signoff south-pins
 .PHONY: check-masters check-slvt check-pins check-floorplan
 
 cell-list: $(CELL_LIST_STAMP)
@@ -39,7 +57,13 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pins: $(PINS_STAMP)
 pdn: $(PDN_STAMP)
+scan: $(SCAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+eco gds: $(ECO_STAMP)
+views: $(VIEWS_STAMP)
 
 # Approved cell list
 $(CELL_LIST_STAMP):
@@ -62,7 +86,7 @@ $(SYNTH_STAMP): | $(CELL_LIST_STAMP)
 	rm -f $(BUILD)/stamps/synth-*
 	touch $@
 
-# Floorplan, pins, power grid and placement
+# Floorplan, pins, power grid, scan flops and placement
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(call logged,$(BUILD)/logs/2_1_floorplan.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/floorplan.tcl)
 	rm -f $(BUILD)/stamps/floorplan-*
@@ -78,10 +102,75 @@ $(PDN_STAMP): | $(PINS_STAMP)
 	rm -f $(BUILD)/stamps/pdn-*
 	touch $@
 
-$(PLACE_STAMP): | $(PDN_STAMP)
+$(SCAN_STAMP): | $(PDN_STAMP)
+	$(call logged,$(BUILD)/logs/2_4_scan.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl)
+	rm -f $(BUILD)/stamps/scan-*
+	touch $@
+
+$(PLACE_STAMP): | $(SCAN_STAMP)
 	$(call logged,$(BUILD)/logs/3_place.log,BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
 	rm -f $(BUILD)/stamps/place-*
 	touch $@
+
+# Clock tree, routing, fill and the timing ECO
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call logged,$(BUILD)/logs/4_cts.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/cts.tcl)
+	rm -f $(BUILD)/stamps/cts-*
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	$(call logged,$(BUILD)/logs/5_route.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl)
+	rm -f $(BUILD)/stamps/route-*
+	touch $@
+
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	$(call logged,$(BUILD)/logs/6_finish.log,BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+	$(call stream_gds,6_finish)
+	rm -f $(BUILD)/stamps/finish-*
+	touch $@
+
+$(ECO_STAMP): | $(FINISH_STAMP)
+	$(call logged,$(BUILD)/logs/7_eco.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco.tcl)
+	$(call stream_gds,7_eco)
+	rm -f $(BUILD)/stamps/eco-*
+	touch $@
+
+# Stream the final DEF to GDS with the platform's layer map
+# The technology file sits beside the DEF, because KLayout finds its LEFs relative to the DEF's folder. The register
+# file has no layout and stays an empty cell.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+FINAL = $(BUILD)/final
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL)/afc_engine.lyt --reference-dir $(FINAL) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO).lef
+	$(call logged,$(BUILD)/logs/$(1)_gds.log,GDS_ALLOW_EMPTY='$(MACRO)' klayout -zz -rd design_name=afc_engine \
+	    -rd in_def=$(FINAL)/afc_engine.def -rd out_file=$(FINAL)/afc_engine.gds \
+	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= -rd tech_file=$(FINAL)/afc_engine.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+# Hand-off views, each timing view in a session of its own
+HANDOFF = build/handoff
+$(VIEWS_STAMP): | $(ECO_STAMP)
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+	    $(call logged,$(BUILD)/logs/8_views_$$corner.log,BUILD_DIR=$(BUILD) CORNER=$$corner $(OPENROAD) flow/views.tcl); \
+	done
+	cp $(FINAL)/afc_engine.gds $(FINAL)/afc_engine.v $(HANDOFF)/
+	cp constraints/afc_engine.sdc $(HANDOFF)/
+	rm -f $(BUILD)/stamps/views-*
+	touch $@
+
+# Sign-off and the project checks on the final layout
+signoff: $(VIEWS_STAMP)
+	python3 scripts/check_masters.py --approved build/celllist/approved.txt --macro $(MACRO) \
+	    $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.v $(FINAL)/afc_engine.odb
+	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.odb
+	DATABASE=$(FINAL)/afc_engine.odb $(OPENROAD) scripts/check_south_pins.tcl
+	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/afc_engine.toml
 
 # South pin order, regenerated from the interface list
 south-pins:

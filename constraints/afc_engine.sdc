@@ -50,7 +50,10 @@ if {!$flow_constraints} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written without the drivers, because write_timing_model counts them into every arc.
+if {![info exists ::afc_timing_views] || !$::afc_timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates on cells and nets

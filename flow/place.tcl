@@ -1,11 +1,8 @@
 # Placement
 
 source flow/common.tcl
-open_stage 2_3_pdn
+open_stage 2_4_scan
 set block [ord::get_db_block]
-
-# Buffer the ports
-buffer_ports -inputs -outputs
 
 # Set the target density 15 points above the padded cell area over the free area
 # The placer adds pin area of its own, which takes about 10 of those points.
@@ -30,6 +27,10 @@ puts [format "place: padded cells fill %.1f%% of the free area, target density %
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $density \
     -pad_left $padding -pad_right $padding
+
+# Stitch the scan chains by location, then buffer the ports
+source flow/scan_stitch.tcl
+buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

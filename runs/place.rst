@@ -46,6 +46,26 @@ resources with 26 overflows, 13 of them on M6::
 place-3 overflowed by 12,820 at target density 0.70, before the cell count
 fell.
 
+Scan flops
+----------
+
+place-5 swapped all 16,585 flops for SDFHx1 and stitched 16 chains of 1,031
+or 1,032 flops in ``clk_core`` and one of 83 in ``clk_csr``. The larger scan
+flops raised the target density to 0.74 and the trial route to 8,695
+overflows (4,365 on M4, 2,210 on M2), and setup fell to -63 ps, again on the
+drop-counter increment::
+
+    -63.0 ps  u_stats.g_space[1].increment[3] -> u_stats.g_space[1].g_entry[28].value[12]
+
+Each bit of a space's next count drives the D pins of all 128 counters, so
+the path carries a buffer tree after the select and the incrementer.
+place-6, the same design at ``N_PROFILES`` = 4, missed by 118 ps on the same
+path and overflowed by 55,594, which shows how little margin the placement
+of the statistics unit has. The fix that followed splits each space's
+counters into 16 groups of 8, each with its own select, incrementer and
+next-count bus. Placed alone at SS, the unit's increment path went from
+966.6 ps to 769.0 ps arrival, for 4,836 more cells.
+
 Not checked here
 ----------------
 

@@ -66,10 +66,37 @@ Cells are standard cells without taps and fill.
      - 26
      - not run
 
+   * - place-5
+     - 9a7fdae, scan flops swapped and 17 chains stitched
+     - placed
+     - 76,156
+     - 78,057
+     - 13,009
+     - -63.0
+     - -38,859
+     - +8.7 (ideal)
+     - 8,695
+     - not run
+   * - place-6
+     - 9a7fdae with ``N_PROFILES`` = 4, with scan
+     - placed
+     - 74,002
+     - 75,820
+     - 12,737
+     - -118.0
+     - -73,815
+     - +8.6 (ideal)
+     - 55,594
+     - not run
+
+place-5 and place-6 ran the scan and placement stages as they stood
+uncommitted at the time; the clock tree stage of place-5 was still running
+when this table was last written.
+
 Records
 -------
 
 * ``size.rst``: the cell count against the plan, and the mux rewrites that
   cut it (place-1 to place-4).
-* ``place.rst``: the placed design, worst paths and congestion (place-3 and
-  place-4).
+* ``place.rst``: the placed design, worst paths and congestion (place-3 to
+  place-6).

@@ -1,0 +1,125 @@
+# Timing ECO on the routed database
+
+source flow/common.tcl
+source flow/corners.tcl
+set final $build/final
+read_db $final/afc_engine.odb
+read_corner_views
+apply_settings
+set clock_tree_built 1
+read_sdc constraints/afc_engine_flow.sdc
+set block [ord::get_db_block]
+set report [open $reports/7_eco.rpt w]
+
+# Read sign-off's parasitics, or extract afresh when sign-off has not seen this database
+# Sign-off extracts the database named in its configuration, so its files are current only when they are newer.
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff_full"}]
+set spef_files [glob -nocomplain $signoff_dir/parasitics/*.spef]
+set current [expr {[llength $spef_files] > 0}]
+foreach spef $spef_files {
+    if {[file mtime $spef] < [file mtime $final/afc_engine.odb]} {
+        set current 0
+    }
+}
+if {$current} {
+    foreach spef $spef_files {
+        set name [string tolower [file rootname [file tail $spef]]]
+        set corner [dict get {ss slow wc slow slow slow tt typical tc typical typical typical ff fast bc fast fast fast} $name]
+        read_spef -corner $corner $spef
+    }
+    report_line $report "parasitics: sign-off's, from $signoff_dir/parasitics"
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/results/7_eco_start.spef
+    write_spef $spef
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $spef
+    }
+    report_line $report "parasitics: extracted here, sign-off has not seen this database"
+}
+report_line $report "before the ECO:"
+report_corners $report
+
+# Stop here when nothing is violated
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    report_line $report "nothing to repair, the database is left as it is"
+    close $report
+    exit
+}
+report_line $report "electrical violations: $electrical"
+
+# Note each cell's master and place before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed database
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that its wiring stays valid, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a new, resized or moved cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
+
+# Route the touched nets and fill again
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Write the final views again
+write_final $final
+
+# Report timing with fresh extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/afc_engine.spef
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $final/afc_engine.spef
+}
+report_line $report "after the ECO:"
+report_corners $report
+close $report

@@ -1,0 +1,31 @@
+# Fill and final views
+
+source flow/common.tcl
+source flow/corners.tcl
+open_corners 5_2_route
+set block [ord::get_db_block]
+set final $build/final
+file mkdir $final
+
+# Fill every row
+# Decap cells are left out, because placed after routing they can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_final $final
+
+# Save a picture without the power grid
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
+
+# Report timing with extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/afc_engine.spef
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $final/afc_engine.spef
+}
+set report [open $reports/6_finish.rpt w]
+report_corners $report
+report_design $report
+close $report
