@@ -18,17 +18,17 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and the flow through placement are complete at
-full size. Scan, clock tree, routing and GDS stages are being brought up,
-and no whole sign-off run has been made yet. RTL freeze has not been
-declared.
+testbench, the constraints and the flow through placement with scan are
+complete at full size. The clock tree, routing, GDS and ECO stages exist as
+first versions and have not run to the end, so no whole sign-off run has
+been made. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, commit 9a7fdae |
-| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | bench, every run |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 99.6% branches, 29 of 30 and 20 of 20 mutants caught | `signoff --only design,bench,coverage,mutants`, 9a7fdae |
-| Setup at SS with OCV | no negative slack | +20.3 ps placed, ideal clocks | place-4 |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, commit ffec50e |
+| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, ffec50e |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 29 of 30 and 20 of 20 mutants caught | `signoff --only design,bench,coverage,mutants`, ffec50e |
+| Setup at SS with OCV | no negative slack | +20.3 ps placed without scan (place-4); -63.0 ps placed with scan (place-5), ideal clocks | runs/runs.rst |
 | Hold at SS and FF | no negative slack | not yet timed with a clock tree | |
 | Port budgets and constraints | as specified | early sign-off passes lock, sdc, constrained, exceptions | `signoff --early` on place-4 |
 | SLVT share | at most 32% | 17.5% of synthesized cells | place-4 synthesis |
@@ -36,24 +36,36 @@ declared.
 | Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-4 |
 | South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-4 |
 | Outline | 1.6:1, 54% start | 216.6 x 135.4 um die, 54.0% | place-4 |
-| Size | about 48,000 cells | 76,156 synthesized at `N_PROFILES` = 8 | place-4 |
+| Size | about 48,000 cells | 74,002 synthesized at `N_PROFILES` = 4 (76,156 at 8) | place-6, place-4 |
 
-Figures from place-4 come from the RTL of commit 9a7fdae built with the
-flow of commit f87962f. `runs/runs.rst` has every run.
+place-4 was built from the RTL of 9a7fdae with the flow of f87962f, and
+place-5 and place-6 from the same RTL with the scan stages of 3bf8c3a.
+Commit ffec50e then split the drop-counter increment to close the path that
+place-5 missed, and set `N_PROFILES` to 4; it has not been placed yet.
+`runs/runs.rst` has every run.
 
 ## Open items
 
-- The size is about 60% above the planned 48,000 cells (`runs/size.rst`).
+Every open item is listed in `signoff/pending`. The main ones:
+
+- The size is about 55% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
-  counter flip-flops and their read multiplexers. `N_PROFILES` is 8, and 4
-  comes nearer to the plan.
-- Scan, clock tree, routing, GDS, the ECO stage and the whole sign-off run
-  have not run to the end. `signoff/pending` lists what fails.
-- One mutant of the last draw survives: the scan-mode hold of the ingress
-  enqueue pair's write, which no functional run can see.
-- The testbench does not reach drop-counter saturation, `N_PROFILES` other
-  than the built value, or a register-port reset during an outstanding
-  access.
+  counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
+- Setup with scan flops missed by 63 ps at placement on the drop-counter
+  increment. The split in ffec50e is not yet placed, and its equivalence
+  proof against the previous unit did not finish.
+- The trial route of the scan-inserted placement overflowed (8,695).
+- Clock tree, routing, GDS, the ECO stage, power and IR drop, and the whole
+  sign-off run have not run to the end.
+- The project's scan shift simulation and four-state reset simulation are
+  not yet committed scripts.
+- One mutant of the last draw survives (an incrementer carry in one
+  drop-counter group of the egress space), and the bench does not reach
+  drop-counter saturation, `N_PROFILES` other than the built value, or a
+  register-port reset during an outstanding access.
+- The flow's own constraints give `scan_en` a four-cycle multicycle path,
+  which has neither a proof nor a testbench assertion yet. Sign-off holds
+  `scan_en` constant in both modes, so its timing does not rest on it.
 
 ## Tools
 
