@@ -189,3 +189,12 @@ check-pins: place
 
 check-floorplan: place
 	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Four-state reset simulation of the RTL, and a scan shift through every chain of the placed netlist
+.PHONY: check-four-state check-scan
+
+check-four-state:
+	scripts/four_state.sh
+
+check-scan:
+	python3 scripts/scan_shift.py
