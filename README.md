@@ -57,8 +57,6 @@ Every open item is listed in `signoff/pending`. The main ones:
 - The trial route of the scan-inserted placement overflowed (8,695).
 - Clock tree, routing, GDS, the ECO stage, power and IR drop, and the whole
   sign-off run have not run to the end.
-- The project's scan shift simulation and four-state reset simulation are
-  not yet committed scripts.
 - One mutant of the last draw survives (an incrementer carry in one
   drop-counter group of the egress space), and the bench does not reach
   drop-counter saturation, `N_PROFILES` other than the built value, or a
@@ -81,7 +79,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
 | `make place` | floorplan, pins, power grid and placement, each saving a database |
-| `make check-masters check-slvt check-pins check-floorplan` | the project's own checks |
+| `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database |
+| `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist |
 | `.ci/run` | the CI checks |
 
 The test command, which `.ci/run` runs, is
