@@ -35,6 +35,8 @@ been made. RTL freeze has not been declared.
 | Static IR drop | within 2.5% a rail | not run | |
 | Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-4 |
 | South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-4 |
+| Scan shift | every chain flushes | 17 chains pass (16 of 1,031 or 1,032 flops, one of 83) | `make check-scan` on place-5 |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
 | Outline | 1.6:1, 54% start | 216.6 x 135.4 um die, 54.0% | place-4 |
 | Size | about 48,000 cells | 74,002 synthesized at `N_PROFILES` = 4 (76,156 at 8) | place-6, place-4 |
 
