@@ -1,9 +1,10 @@
 Placed design
 =============
 
-The placed design of place-4 meets setup at SS with ideal clocks, with 20 ps
-to spare, on the designed floorplan (die 216.6 x 135.4 um, 1.6:1, 54%
-starting utilization, target density 0.69).
+The placed design of place-7, with scan flops and 17 stitched chains,
+meets setup at SS with ideal clocks with 16 ps to spare, on the designed
+floorplan (die 214.7 x 134.2 um, 1.6:1, 54% starting utilization, target
+density 0.74). The picture is of place-7.
 
 .. image:: place.png
 
@@ -65,6 +66,29 @@ of the statistics unit has. The fix that followed splits each space's
 counters into 16 groups of 8, each with its own select, incrementer and
 next-count bus. Placed alone at SS, the unit's increment path went from
 966.6 ps to 769.0 ps arrival, for 4,836 more cells.
+
+Result of the split
+-------------------
+
+place-7 is the split design at ``N_PROFILES`` = 4. Setup repair started
+from -8.9 ps, and the placed design meets setup with its worst paths spread
+over the egress port check and the drop counters::
+
+    16.1 ps  u_egr_front.enq_index2[5] -> u_egr_adm.port_room
+    16.9 ps  u_stats.g_space[1].increment[87] -> u_stats.g_space[1].g_entry[86].value[1]
+
+========  ===========  =========  ==========  ===========
+Run       WNS (ps)     TNS (ps)   Overflow    Area (um2)
+========  ===========  =========  ==========  ===========
+place-5   -63.0        -38,859    8,695       13,009
+place-6   -118.0       -73,815    55,594      12,737
+place-7   +16.1        0          1,934       13,014
+========  ===========  =========  ==========  ===========
+
+The trial route of place-7 still overflows by 1,934, mostly on M4 (937) and
+M6 (797), so routing needs the layer adjustments and channel blockages
+tuned before a detailed route is worth starting. The banned-master, SLVT
+(10.5% of placed cells), south pin and floorplan checks pass on it.
 
 Not checked here
 ----------------

@@ -89,9 +89,24 @@ Cells are standard cells without taps and fill.
      - 55,594
      - not run
 
+   * - place-7
+     - fe5f913, ``N_PROFILES`` = 4, drop counters in 16 groups, with scan
+     - placed
+     - 75,663
+     - 79,659
+     - 13,014
+     - +16.1
+     - 0
+     - +12.6 (ideal)
+     - 1,934
+     - not run
+
 place-5 and place-6 ran the scan and placement stages as they stood
-uncommitted at the time; the clock tree stage of place-5 was still running
-when this table was last written.
+uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
+place-5 was stopped during its first setup repair, which started from
+-151 ps with real clocks (worst at the drop counters' clock gate enables).
+place-7 ran the committed flow of fe5f913 in a clean copy of the
+repository at 6 threads.
 
 Records
 -------
@@ -99,4 +114,4 @@ Records
 * ``size.rst``: the cell count against the plan, and the mux rewrites that
   cut it (place-1 to place-4).
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
-  place-6).
+  place-7).

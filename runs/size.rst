@@ -47,9 +47,14 @@ Run           Synth cells   Placed cells      Cell area (um2)
 place-1       103,648       not placed        15,100 (synth)
 place-2       86,004        87,052            12,283
 place-4       76,156        76,919            11,646
+place-7       75,663        79,659            13,014
 ============  ============  ================  ===============
 
-The count is still about 60% above the plan. The remainder is function
+At ``N_PROFILES`` = 4 the same RTL gave 74,002 cells. Splitting the drop
+counters into 16 groups to close setup (``place.rst``) brought it to 75,663
+(place-7).
+
+The count is still about 58% above the plan. The remainder is function
 that the register map needs: 16,585 flip-flops (8,192 of them drop
 counters), 720 clock gates and the read multiplexers behind them. No
 function was cut to reach the figure.

@@ -28,35 +28,33 @@ been made. RTL freeze has not been declared.
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, commit ffec50e |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, ffec50e |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 29 of 30 and 20 of 20 mutants caught | `signoff --only design,bench,coverage,mutants`, ffec50e |
-| Setup at SS with OCV | no negative slack | +20.3 ps placed without scan (place-4); -63.0 ps placed with scan (place-5), ideal clocks | runs/runs.rst |
+| Setup at SS with OCV | no negative slack | +16.1 ps placed with scan flops, ideal clocks (place-7) | runs/runs.rst |
 | Hold at SS and FF | no negative slack | not yet timed with a clock tree | |
-| Port budgets and constraints | as specified | early sign-off passes lock, sdc, constrained, exceptions | `signoff --early` on place-4 |
-| SLVT share | at most 32% | 17.5% of synthesized cells | place-4 synthesis |
+| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 10.5% of placed cells | `make check-slvt`, place-7 |
 | Static IR drop | within 2.5% a rail | not run | |
-| Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-4 |
-| South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-4 |
-| Scan shift | every chain flushes | 17 chains pass (16 of 1,031 or 1,032 flops, one of 83) | `make check-scan` on place-5 |
+| Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-7 |
+| South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-7 |
+| Scan shift | every chain flushes | 17 chains pass (16 of 986 or 987 flops, one of 83) | `make check-scan` on place-7 |
 | Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
-| Outline | 1.6:1, 54% start | 216.6 x 135.4 um die, 54.0% | place-4 |
-| Size | about 48,000 cells | 74,002 synthesized at `N_PROFILES` = 4 (76,156 at 8) | place-6, place-4 |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-7 |
+| Size | about 48,000 cells | 75,663 synthesized, 79,659 placed, at `N_PROFILES` = 4 | place-7 |
 
-place-4 was built from the RTL of 9a7fdae with the flow of f87962f, and
-place-5 and place-6 from the same RTL with the scan stages of 3bf8c3a.
-Commit ffec50e then split the drop-counter increment to close the path that
-place-5 missed, and set `N_PROFILES` to 4; it has not been placed yet.
-`runs/runs.rst` has every run.
+place-7 was built by `make place` from a clean copy of commit fe5f913,
+whose RTL and flow are those of this README's commit; earlier runs are in
+`runs/runs.rst`.
 
 ## Open items
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- The size is about 55% above the planned 48,000 cells (`runs/size.rst`).
+- The size is about 58% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
   counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
-- Setup with scan flops missed by 63 ps at placement on the drop-counter
-  increment. The split in ffec50e is not yet placed, and its equivalence
-  proof against the previous unit did not finish.
-- The trial route of the scan-inserted placement overflowed (8,695).
+- The split of the drop-counter increment (ffec50e) closed setup at
+  placement, but its equivalence proof against the previous unit did not
+  finish; the bench, coverage and mutants pass on it.
+- The trial route of place-7 still overflows by 1,934, mostly on M4 and M6.
 - Clock tree, routing, GDS, the ECO stage, power and IR drop, and the whole
   sign-off run have not run to the end.
 - One mutant of the last draw survives (an incrementer carry in one
