@@ -61,9 +61,9 @@ Every open item is listed in `signoff/pending`. The main ones:
   drop-counter group of the egress space), and the bench does not reach
   drop-counter saturation, `N_PROFILES` other than the built value, or a
   register-port reset during an outstanding access.
-- CI builds through placement, which took about 35 minutes of the hour
-  that a whole CI pass is estimated to take here, against an aim of 20
-  minutes. No CI pass has been timed yet.
+- CI builds through placement, and synthesis with placement alone took 55
+  minutes at 6 threads in place-7, against CI's aim of 20 minutes for the
+  whole pass. No CI pass has been timed yet.
 - The flow's own constraints give `scan_en` a four-cycle multicycle path,
   which has neither a proof nor a testbench assertion yet. Sign-off holds
   `scan_en` constant in both modes, so its timing does not rest on it.
