@@ -115,3 +115,5 @@ Records
   cut it (place-1 to place-4).
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
   place-7).
+* ``cts.rst``: the first clock tree on place-5, stopped during repair
+  (cts-1).
