@@ -1,4 +1,4 @@
-# Slow, typical and fast views
+# Corner views and reports
 
 # Name each corner's libraries after the slow ones
 # The register file has one view, which stands in at every corner under its derates.
@@ -7,21 +7,23 @@ foreach {corner tag} {typical TT fast FF} {
     dict set corner_libs $corner [string map [list _SS_ _${tag}_] $slow_libs]
 }
 
-# Open a stage after the tree at all three corners, with propagated clocks
-proc open_corners {name} {
+# Open a stage after the tree with propagated clocks
+# Repair runs at the slow and fast corners only, because the typical one never binds and slows it by half.
+proc open_corners {name {corners {slow fast}}} {
     read_db $::results/$name.odb
-    read_corner_views
+    read_corner_views $corners
     apply_settings
     set_wire_rc -clock -layer M5
     set ::clock_tree_built 1
     read_sdc constraints/afc_engine_flow.sdc
 }
 
-proc read_corner_views {} {
-    define_corners slow typical fast
+proc read_corner_views {{corners {slow fast}}} {
+    set ::corners $corners
+    define_corners {*}$corners
     source $::platform/liberty_suppressions.tcl
-    dict for {corner libs} $::corner_libs {
-        foreach lib $libs {
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
             read_liberty -corner $corner $lib
         }
     }
@@ -29,7 +31,7 @@ proc read_corner_views {} {
 
 # Report setup and hold at each corner
 proc report_corners {handle} {
-    foreach corner {slow typical fast} {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
         set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
@@ -74,7 +76,10 @@ proc report_clocks {handle} {
     foreach clock {clk_core clk_csr} {
         set arrivals {}
         set macros {}
-        set slews {slow 0.0 typical 0.0 fast 0.0}
+        set slews {}
+        foreach corner $::corners {
+            dict set slews $corner 0.0
+        }
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             set vertex [lindex [$pin vertices] 0]
@@ -89,7 +94,7 @@ proc report_clocks {handle} {
                 dict set slews $corner [expr {max($slew, [dict get $slews $corner])}]
             }
         }
-        foreach corner {slow typical fast} {
+        foreach corner $::corners {
             set entries [dict get $arrivals $corner]
             set times [lmap entry $entries {lindex $entry 1}]
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -155,4 +160,14 @@ proc write_final {directory} {
         }
     }
     write_verilog -remove_cells [lsort -unique $physical] $directory/afc_engine.v
+}
+
+# Extract the routed database and time every loaded corner with the result
+# The kit has one set of extraction rules, so every corner reads the same file.
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
 }

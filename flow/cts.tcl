@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees with LVT buffers
-# Dummy loads are left out, because the builder looks their masters up in the typical and fast libraries and
+# Dummy loads are left out, because the builder looks their masters up in the fast library too and
 # stops with CTS-0118.
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
@@ -57,7 +57,7 @@ proc ungated_leaves {port} {
                         lappend nets [$output getNet]
                     }
                 }
-            } elseif {[string match {*FH*} $master]} {
+            } elseif {[string match SDFH* $master]} {
                 incr sinks
             }
         }
@@ -108,6 +108,7 @@ dict for {name pins} $macro_clocks {
 }
 global_connect
 detailed_placement
+write_db $results/4_1_tree.odb
 
 # Time the tree with port budgets against the mean arrival
 set clock_tree_built 1
@@ -135,3 +136,6 @@ report_corners $report
 report_clocks $report
 report_design $report
 close $report
+report_checks -path_delay max -group_path_count 10 -format end >> $reports/4_cts.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_cts.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} >> $reports/4_cts.rpt

@@ -11,8 +11,9 @@ read_sdc constraints/afc_engine_flow.sdc
 set block [ord::get_db_block]
 set report [open $reports/7_eco.rpt w]
 
-# Read sign-off's parasitics, or extract afresh when sign-off has not seen this database
+# Read sign-off's parasitics, or those of the finish stage when sign-off has not seen this database
 # Sign-off extracts the database named in its configuration, so its files are current only when they are newer.
+# Nothing is extracted here ahead of the edits, because extraction drops the router's patches.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff_full"}]
 set spef_files [glob -nocomplain $signoff_dir/parasitics/*.spef]
 set current [expr {[llength $spef_files] > 0}]
@@ -25,17 +26,16 @@ if {$current} {
     foreach spef $spef_files {
         set name [string tolower [file rootname [file tail $spef]]]
         set corner [dict get {ss slow wc slow slow slow tt typical tc typical typical typical ff fast bc fast fast fast} $name]
-        read_spef -corner $corner $spef
+        if {$corner in $corners} {
+            read_spef -corner $corner $spef
+        }
     }
     report_line $report "parasitics: sign-off's, from $signoff_dir/parasitics"
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef $build/results/7_eco_start.spef
-    write_spef $spef
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $spef
+    foreach corner $corners {
+        read_spef -corner $corner $final/afc_engine.spef
     }
-    report_line $report "parasitics: extracted here, sign-off has not seen this database"
+    report_line $report "parasitics: the finish stage's, sign-off has not seen this database"
 }
 report_line $report "before the ECO:"
 report_corners $report
@@ -107,7 +107,8 @@ report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict
 # Route the touched nets and fill again
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -115,11 +116,7 @@ check_placement -verbose
 write_final $final
 
 # Report timing with fresh extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/afc_engine.spef
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $final/afc_engine.spef
-}
+extract_corners $final/afc_engine.spef
 report_line $report "after the ECO:"
 report_corners $report
 close $report

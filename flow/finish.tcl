@@ -2,14 +2,15 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_corners 5_2_route
+open_corners 5_2_route {slow typical fast}
 set block [ord::get_db_block]
 set final $build/final
 file mkdir $final
 
-# Fill every row
+# Fill every row, each gap with filler of its neighbours' flavour
 # Decap cells are left out, because placed after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -20,12 +21,9 @@ write_final $final
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
 
 # Report timing with extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/afc_engine.spef
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $final/afc_engine.spef
-}
+extract_corners $final/afc_engine.spef
 set report [open $reports/6_finish.rpt w]
 report_corners $report
+report_clocks $report
 report_design $report
 close $report

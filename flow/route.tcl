@@ -61,3 +61,5 @@ if {[file exists $reports/5_2_route_drc.rpt]} {
 }
 report_line $report "detailed route markers: $markers"
 close $report
+report_checks -path_delay max -group_path_count 10 -format end >> $reports/5_route.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_route.rpt
