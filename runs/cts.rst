@@ -44,11 +44,36 @@ enables are decoded from the one-hot increment register in the same cycle,
 so they lose the insertion delay of the gated branch. The repair made no
 progress on them in the time it had.
 
+Second clock tree
+-----------------
+
+cts-2 built the tree on place-7, whose drop counters are split into groups,
+with the stages of 4ee07dd. The tree itself came out balanced, and the
+registers on port paths lie within the sign-off bound of the mean arrival
+(30 ps)::
+
+    slow  clk_core 15790 registers, arrival 305.7 to 351.4 ps, mean 326.7 ps, worst slew 85.8 ps
+    slow  clk_core port register furthest from the mean: +24.7 ps (eenq[12])
+    slow  clk_core register file clock pins: +24.4 to +36.4 ps from the mean
+    slow  clk_csr  83 registers, arrival 76.2 to 79.4 ps, mean 77.7 ps, worst slew 16.5 ps
+
+Before repair setup was -88.2 ps at SS and hold -64.7 ps at SS and -49.6 ps
+at FF. Setup repair at the slow and fast corners together brought the worst
+setup slack to +1.4 ps, with the egress limit path worst, and a warning that
+78 endpoints were left inside the repair margin::
+
+    final | 0 | 609 | 2 | 0 | 10 | +0.0% | 1.429 | 0.0 | 0.0 | 78 | u_egr_adm.shared_room[19]/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 10153 endpoints with hold violations.
+
+The drop counters' clock-gate enables are no longer among the worst
+endpoints. Hold repair on 10,153 endpoints was still running when this
+record was written, so no figure after it is given here.
+
 Not done
 --------
 
-The tree has not been rebuilt on place-7, whose drop counters are split.
-The enables could be registered a cycle earlier, or the gates placed with
-their counters and the tree built with the gated branches balanced; neither
-has been tried. Clock slew, skew and the macros' own leaf buffers have not
-been measured.
+The worst clock slew at SS (85.8 ps) is above the 60 ps that sign-off
+allows at the typical corner, which has not been measured. The macros'
+clock pins arrive 24 to 36 ps after the mean. Routing and everything after
+it have not run.

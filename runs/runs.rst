@@ -115,5 +115,5 @@ Records
   cut it (place-1 to place-4).
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
   place-7).
-* ``cts.rst``: the first clock tree on place-5, stopped during repair
-  (cts-1).
+* ``cts.rst``: the clock tree on place-5, stopped during repair (cts-1),
+  and on place-7 (cts-2), in hold repair when last read.
