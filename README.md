@@ -19,9 +19,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is **not signed off**. The RTL, the reference model, the
 testbench, the constraints and the flow through placement with scan are
-complete at full size. The clock tree, routing, GDS and ECO stages exist as
-first versions and have not run to the end, so no whole sign-off run has
-been made. RTL freeze has not been declared.
+complete at full size. The clock tree has been built on the placed design
+and its hold repair was still running when this README was written.
+Routing, GDS and the ECO stage exist as first versions and have not run, so
+no whole sign-off run has been made. RTL freeze has not been declared.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +30,7 @@ been made. RTL freeze has not been declared.
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, ffec50e |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 29 of 30 and 20 of 20 mutants caught | `signoff --only design,bench,coverage,mutants`, ffec50e |
 | Setup at SS with OCV | no negative slack | +16.1 ps placed with scan flops, ideal clocks (place-7) | runs/runs.rst |
-| Hold at SS and FF | no negative slack | not yet timed with a clock tree | |
+| Hold at SS and FF | no negative slack | -64.7 ps at SS and -49.6 ps at FF after the tree, before hold repair; setup +1.4 ps after repair | cts-2, runs/cts.rst |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 10.5% of placed cells | `make check-slvt`, place-7 |
 | Static IR drop | within 2.5% a rail | not run | |
