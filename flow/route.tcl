@@ -7,8 +7,11 @@ set block [ord::get_db_block]
 set report [open $reports/5_route.rpt w]
 
 # Route globally on M2 to M7
-# M8 and M9 carry only the supply straps.
-set_global_routing_layer_adjustment M2-M7 0.25
+# M8 and M9 carry only the supply straps. Over the register files M1 to M4 are blocked, so every net that crosses
+# a column runs on M6 there. M6 and M7 therefore keep nearly all their tracks, while the crowded lower layers
+# keep the platform's reserve of a quarter.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt
 
 # Repair with global-route parasitics
