@@ -42,7 +42,7 @@ no whole sign-off run has been made. RTL freeze has not been declared.
 | Size | about 48,000 cells | 75,663 synthesized, 79,659 placed, at `N_PROFILES` = 4 | place-7 |
 
 place-7 was built by `make place` from a clean copy of commit fe5f913,
-whose RTL and flow are those of this README's commit; earlier runs are in
+whose RTL and stages through placement are those of this README's commit; earlier runs are in
 `runs/runs.rst`.
 
 ## Open items
