@@ -171,3 +171,60 @@ proc extract_corners {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# Split the clock nets whose register clock pins see a slow edge, and return the buffers added
+# The limit is 60 ps at the typical corner. A leaf net that spreads its flops too far is wire-bound, so a stronger
+# driver barely helps. The leaf buffer is cloned on the same parent instead, and the copy takes the half of the
+# flops that lies east or north of the rest. Both halves then keep the latency of one leaf level.
+proc split_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin slew_max_rise] <= $limit} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set added {}
+    dict for {name net} $nets {
+        set buffer [[$net getFirstOutput] getInst]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set x 0
+        set y 0
+        foreach load [lrange $sorted $half end] {
+            lassign $load load_x load_y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr x $load_x
+            incr y $load_y
+        }
+        set count [expr {[llength $sorted] - $half}]
+        $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $copy setPlacementStatus PLACED
+        lappend added $copy
+    }
+    return $added
+}

@@ -107,6 +107,12 @@ dict for {name pins} $macro_clocks {
     incr index
 }
 global_connect
+
+# Split the leaf nets of widely spread flops
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split [split_clock_nets 50]
+puts "cts: [llength $split] clock leaf nets split for slew"
 detailed_placement
 write_db $results/4_1_tree.odb
 
