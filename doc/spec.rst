@@ -311,6 +311,12 @@ the macros' read and write enables are held off. Clock gates (``ICGx2`` in
 RVT) sit on the profile, statistics, congestion-point and paused-state
 registers, with their test enable on ``scan_en``.
 
+``scan_en`` reaches every scan flip-flop through a large buffer tree, so it
+must settle while the clocks are stopped. No edge of ``clk_core`` or
+``clk_csr`` may come within four core periods (4.571 ns) after ``scan_en``
+changes. The flow times ``scan_en`` as a four-cycle multicycle path on that
+basis, and the scan shift test checks the rule at every clock edge.
+
 Throughput
 ----------
 

@@ -15,6 +15,8 @@ CHAINS = 17
 MACRO = "fakeregfile_128x64"
 MACRO_MODEL = "model/fakeregfile_128x64.sv"
 TESTBENCH = "tests/cases/scan_shift_tb.sv"
+PROTOCOL = "tests/cases/scan_protocol.sv"
+PROTOCOL_BAD = "tests/cases/scan_protocol_bad_tb.sv"
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 FLOP_OUTPUT = re.compile(r"buf \((QN?), (int_fwire_IQN?)\);")
@@ -151,6 +153,23 @@ def write_chain_include(chains, path):
         handle.write("\n".join(lines))
 
 
+# Show that the scan_en monitor flags an enable that changes just before a clock edge
+def check_monitor(work, timeout):
+    image = os.path.join(work, "scan_protocol_bad.vvp")
+    log = os.path.join(work, "scan_protocol_bad.log")
+    if os.path.exists(image):
+        os.remove(image)
+    code = run(["iverilog", "-g2012", "-o", image, "-s", "scan_protocol_bad_tb", PROTOCOL, PROTOCOL_BAD], log, timeout)
+    if code or not os.path.isfile(image):
+        raise CheckError(f"the scan_en monitor's own test does not compile, see {log}")
+    code = run(["vvp", "-n", image], log, timeout)
+    with open(log) as handle:
+        text = handle.read()
+    if code or "scan_protocol: bad stimulus flagged" not in text:
+        raise CheckError(f"the scan_en monitor misses a bad stimulus, see {log}")
+    progress("the scan_en monitor flags a change two core periods before a clock edge")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", help="placed database, by default build/flow/results/3_place.odb")
@@ -168,6 +187,7 @@ def main():
             if not shutil.which(tool):
                 raise CheckError(f"{tool} not found")
         os.makedirs(options.work, exist_ok=True)
+        check_monitor(options.work, options.timeout)
 
         # Take the netlist as given, or write it from the placed database
         if options.netlist:
@@ -232,7 +252,7 @@ def main():
             os.remove(image)
         log = os.path.join(options.work, "compile.log")
         code = run(["iverilog", "-g2012", "-I", options.work, "-o", image, "-s", "scan_shift_tb",
-                    TESTBENCH, netlist, MACRO_MODEL, models], log, options.timeout)
+                    TESTBENCH, PROTOCOL, netlist, MACRO_MODEL, models], log, options.timeout)
         if code or not os.path.isfile(image):
             with open(log) as handle:
                 errors = [line.rstrip() for line in handle if "sorry: ifnone" not in line]

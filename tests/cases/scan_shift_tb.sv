@@ -15,6 +15,8 @@ module scan_shift_tb;
 
   logic              clk_core = 1'b0;
   logic              clk_csr = 1'b0;
+  logic              clocks_on = 1'b0;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -54,15 +56,26 @@ module scan_shift_tb;
     .csr_wdata     (32'd0),
     .csr_ack       (csr_ack),
     .csr_rdata     (csr_rdata),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
-  // Both clocks at 100 MHz, in phase
-  always #(HALF_PERIOD) clk_core = ~clk_core;
-  always #(HALF_PERIOD) clk_csr = ~clk_csr;
+  // Both clocks at 100 MHz, in phase, stopped while scan_en settles
+  always #(HALF_PERIOD) clk_core = clocks_on & ~clk_core;
+  always #(HALF_PERIOD) clk_csr = clocks_on & ~clk_csr;
+
+  // Check the settling window of scan_en on both clocks
+  scan_protocol core_protocol (
+    .clock   (clk_core),
+    .scan_en (scan_en)
+  );
+
+  scan_protocol csr_protocol (
+    .clock   (clk_csr),
+    .scan_en (scan_en)
+  );
 
   logic [CYCLES-1:0] stream [CHAINS];
   logic [CYCLES-1:0] observed [CHAINS];
@@ -123,6 +136,12 @@ module scan_shift_tb;
     end
     $display("scan_shift: %0d chains, longest %0d flops, shifting %0d cycles at 100 MHz", CHAINS, LONGEST, CYCLES);
 
+    // Enter shift with the clocks stopped, and start them four shift periods later
+    #1.0;
+    scan_en = 1'b1;
+    #(8 * HALF_PERIOD);
+    clocks_on = 1'b1;
+
     // Shift, sampling each output before the edge and driving each input after it
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       if (cycle > 0)
@@ -136,6 +155,13 @@ module scan_shift_tb;
       if (cycle % 200 == 0)
         $display("scan_shift: cycle %0d of %0d", cycle, CYCLES);
     end
+
+    // Stop the clocks and leave shift
+    @(negedge clk_core);
+    clocks_on = 1'b0;
+    #(8 * HALF_PERIOD);
+    scan_en = 1'b0;
+    #(8 * HALF_PERIOD);
 
     // Judge each chain by its output delay, its inversion and its flop states
     failed_chains = 0;
@@ -155,6 +181,13 @@ module scan_shift_tb;
         $display("scan_shift: chain %0d: %0d flops, output after %0d cycles, %s, %0d of %0d flop states wrong, FAIL",
                  chain, chain_length(chain), delay, polarity(inverts), flop_failures[chain], flop_checks[chain]);
       end
+    end
+
+    if (core_protocol.violations || csr_protocol.violations) begin
+      failed_chains++;
+      $display("scan_shift: scan_en changed inside its settling window, FAIL");
+    end else begin
+      $display("scan_shift: scan_en settled before every clock edge");
     end
 
     if (failed_chains == 0)

@@ -65,9 +65,6 @@ Every open item is listed in `signoff/pending`. The main ones:
 - CI builds through placement, and synthesis with placement alone took 55
   minutes at 6 threads in place-7, against CI's aim of 20 minutes for the
   whole pass. No CI pass has been timed yet.
-- The flow's own constraints give `scan_en` a four-cycle multicycle path,
-  which has neither a proof nor a testbench assertion yet. Sign-off holds
-  `scan_en` constant in both modes, so its timing does not rest on it.
 
 ## Tools
 
@@ -84,7 +81,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
 | `make place` | floorplan, pins, power grid and placement, each saving a database |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database |
-| `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist |
+| `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
 | `.ci/run` | the CI checks |
 
 The test command, which `.ci/run` runs, is
