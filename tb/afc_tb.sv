@@ -1943,6 +1943,36 @@ module afc_tb;
       csr_expect(drops_addr(EGR, 1 << bit_index), (bit_index == 0) ? 4 : 5, $sformatf("egress entry %0d after 4 more drops", 1 << bit_index));
     end
 
+    // Count one counter of each group to 2 and to 18
+    // A wrong carry into a count bit flips that bit at every add, so an even number of adds hides it. The first drop after a clear loads 1 without the adder, so the counts read are 2 and 18.
+    $display("PHASE counts of 2 and 18 on one counter of every group");
+
+    // Clear one counter of each port, at a different priority and queue in each
+    for (int port = 0; port < 16; port++) begin
+      csr_write(drops_addr(ING, 8 * port + port % 8), 0);
+      csr_write(drops_addr(EGR, 8 * port + 7 - port % 8), 0);
+    end
+
+    // Drop twice on each counter, one group after another
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 16; port++) send(1, ing_desc(port, port % 8, 3, 500), 1, egr_desc(port, 7 - port % 8, 3, 500, 0), 0, 0, id);
+    end
+    idle(8);
+    for (int port = 0; port < 16; port++) begin
+      csr_expect(drops_addr(ING, 8 * port + port % 8), 2, $sformatf("ingress drop counter of group %0d after 2 drops", port));
+      csr_expect(drops_addr(EGR, 8 * port + 7 - port % 8), 2, $sformatf("egress drop counter of group %0d after 2 drops", port));
+    end
+
+    // Carry into bit 4 with 16 more drops
+    for (int round = 0; round < 16; round++) begin
+      for (int port = 0; port < 16; port++) send(1, ing_desc(port, port % 8, 3, 500), 1, egr_desc(port, 7 - port % 8, 3, 500, 0), 0, 0, id);
+    end
+    idle(8);
+    for (int port = 0; port < 16; port++) begin
+      csr_expect(drops_addr(ING, 8 * port + port % 8), 18, $sformatf("ingress drop counter of group %0d after 18 drops", port));
+      csr_expect(drops_addr(EGR, 8 * port + 7 - port % 8), 18, $sformatf("egress drop counter of group %0d after 18 drops", port));
+    end
+
     $display("PHASE status write-1-to-clear during events");
     fork
       begin
