@@ -170,6 +170,9 @@ signoff: $(VIEWS_STAMP)
 	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.odb
 	DATABASE=$(FINAL)/afc_engine.odb $(OPENROAD) scripts/check_south_pins.tcl
 	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/four_state.sh
+	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains.txt \
+	    --work build/ownchecks/scan_final
 	signoff run signoff/afc_engine.toml
 
 # South pin order, regenerated from the interface list

@@ -96,3 +96,8 @@ reason = "held from the request until the acknowledge, and copied into the core 
 scheme = "qualified"
 from = ["u_csr.read_data"]
 reason = "held in the core between accesses, and loaded into csr_rdata only when the synchronized acknowledge rises"
+
+# Registers that synthesis merged or renamed
+[[retimed]]
+registers = ["u_prof.lookup_select", "u_ing_front.deq_cells1", "u_ing_front.deq_cells2", "ing_deq_cells3", "u_egr_front.e_writeback_index", "u_stats.g_space[0].drop_entry", "u_stats.g_space[1].drop_entry"]
+reason = "synthesis merges registers that take the same data at the same edge (both front ends register the dequeue cell count, and the statistics unit registers the enqueue write index that the egress front end also holds), and it renumbers the profile-select array after merging one of its rows"
