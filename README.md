@@ -22,13 +22,23 @@ testbench, the constraints and the flow through placement with scan are
 complete at full size. The clock tree has been built on the placed design
 and its hold repair was still running when this README was written.
 Routing, GDS and the ECO stage exist as first versions and have not run, so
-no whole sign-off run has been made. RTL freeze has not been declared.
+no whole sign-off run has been made.
+
+## RTL freeze
+
+The RTL is frozen at commit ffec50e, the last commit that changed `rtl/`.
+At freeze the bench, coverage and mutants passed with 100% of lines and
+branches covered (`signoff --only lock,design,bench,coverage` at 1acc437)
+and 30 of 30 mutants and 20 of 20 control mutants caught (`--only mutants`
+on the same testbench). From here on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message, and CI
+checks coverage on every landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, commit ffec50e |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, ffec50e |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 29 of 30 and 20 of 20 mutants caught | `signoff --only design,bench,coverage,mutants`, ffec50e |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage` and `--only mutants`, 1acc437 |
 | Setup at SS with OCV | no negative slack | +16.1 ps placed with scan flops, ideal clocks (place-7) | runs/runs.rst |
 | Hold at SS and FF | no negative slack | -64.7 ps at SS and -49.6 ps at FF after the tree, before hold repair; setup +1.4 ps after repair | cts-2, runs/cts.rst |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
@@ -58,8 +68,7 @@ Every open item is listed in `signoff/pending`. The main ones:
 - The trial route of place-7 still overflows by 1,934, mostly on M4 and M6.
 - Clock tree, routing, GDS, the ECO stage, power and IR drop, and the whole
   sign-off run have not run to the end.
-- One mutant of the last draw survives (an incrementer carry in one
-  drop-counter group of the egress space), and the bench does not reach
+- The bench does not reach
   drop-counter saturation, `N_PROFILES` other than the built value, or a
   register-port reset during an outstanding access.
 - CI builds through placement, and synthesis with placement alone took 55
@@ -86,7 +95,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command, which `.ci/run` runs, is
 
-    signoff run signoff/afc_engine.toml --only lock,design,bench,mutants
+    signoff run signoff/afc_engine.toml --only lock,design,bench,coverage,mutants
 
 ## Layout of the repository
 
