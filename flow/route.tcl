@@ -6,13 +6,42 @@ open_corners 4_cts
 set block [ord::get_db_block]
 set report [open $reports/5_route.rpt w]
 
+# Count the markers of a router's report
+proc count_markers {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set handle [open $path]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $markers
+}
+
+# Take the non-default rule off the gated branches
+# The tree builder gives each clock gate's output and its first tree net double spacing. With about 700 gates packed
+# around the register files, those short nets crowded M4 and M6, and the global router itself dropped the rule from
+# some of them after 50 rounds of congestion repair. Only the ungated trunks keep it.
+set released 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [regexp {gated_cl(oc)?k$} [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr released
+    }
+}
+report_line $report "clock nets released from the non-default rule: $released"
+
 # Route globally on M2 to M7
 # M8 and M9 carry only the supply straps. Over the register files M1 to M4 are blocked, so every net that crosses
-# a column runs on M6 there. M6 and M7 therefore keep nearly all their tracks, while the crowded lower layers
-# keep the platform's reserve of a quarter.
-set_global_routing_layer_adjustment M2-M5 0.25
+# a column runs on M6 there. The overflow is on the horizontal layers M4 and M6, so only the pin-access layers M2
+# and M3 keep the platform's reserve of a quarter.
+# Each round of congestion repair detours nets further. After 5 rounds the slow corner's setup slack had fallen from
+# -79 to -391 ps, and after 30 rounds to -816 ps with 309 overflows left, so one round is run and the detailed router
+# resolves the rest.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.05
-global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 1 -congestion_report_file $reports/5_1_congestion.rpt
+report_line $report "global route overflow markers: [count_markers $reports/5_1_congestion.rpt]"
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
@@ -26,6 +55,7 @@ repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+report_line $report "global route overflow markers after repair: [count_markers $reports/5_1_congestion_repair.rpt]"
 estimate_parasitics -global_routing
 report_line $report "global route, after repair:"
 report_corners $report
@@ -49,20 +79,14 @@ if {$worst < -30.0} {
 }
 
 # Route in detail
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/5_2_maze.log \
+# The rounds are capped at 40, so that a route that stalls on leftover congestion still saves its database.
+detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/5_2_maze.log -droute_end_iter 40 \
     -drc_report_iter_step 10 -verbose 1
 set violations [check_antennas -report_file $reports/5_2_antennas.rpt]
 report_line $report "antenna violations after detailed route: $violations"
 write_db $results/5_2_route.odb
 
-# Count the router's markers
-set markers 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-    set handle [open $reports/5_2_route_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-report_line $report "detailed route markers: $markers"
+report_line $report "detailed route markers: [count_markers $reports/5_2_route_drc.rpt]"
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $reports/5_route.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_route.rpt

@@ -77,3 +77,39 @@ The worst clock slew at SS (85.8 ps) is above the 60 ps that sign-off
 allows at the typical corner, which has not been measured. The macros'
 clock pins arrive 24 to 36 ps after the mean. Routing and everything after
 it have not run.
+
+Third clock tree
+----------------
+
+cts-3 reran the stage on place-7 with the leaf nets split for slew
+(ca3ae55). A leaf buffer whose flops spread too far for a 60 ps edge gets a
+copy on the same parent, and the copy takes the half of the flops to its
+east or north, so both halves keep one leaf level of latency. 19 leaf nets
+were split. The report of the stage gives::
+
+    before repair:
+    slow     setup WNS   -92.5 ps, TNS -121903.6 ps, hold WNS  -64.7 ps
+    fast     setup WNS   236.3 ps, TNS       0.0 ps, hold WNS  -49.6 ps
+    after repair:
+    slow     setup WNS     0.0 ps, TNS       0.0 ps, hold WNS  -15.2 ps
+    fast     setup WNS   296.0 ps, TNS       0.0 ps, hold WNS  -26.4 ps
+    slow     clk_core 15790 registers, arrival 304.5 to 349.3 ps, mean 324.9 ps, worst slew 58.9 ps
+    slow     clk_core port register furthest from the mean: +24.4 ps (ienq[17]$_DFF_P_)
+    slow     clk_core register file clock pins: +25.5 to +37.5 ps from the mean
+    standard cells: 93559, cell area: 14757.1 um2, utilization with taps and macros: 63.3%
+
+The worst clock slew at SS fell from 85.8 to 58.9 ps. Hold repair inserted
+1,498 buffers and then stopped with RSZ-0064, leaving the descriptor input
+registers about 26 ps short at FF::
+
+    final |       0 |    1498 |            0 |    +4.6% | -26.871 | -2750.446 | eenq[13]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The input delay counts from the mean arrival, which OpenSTA places at the
+clock pin of one register behind a clock gate. At FF that register is
+reached early (170 ps with the early derate), while the port registers sit
+behind four of the tree's delay buffers and are reached late (226 ps with
+the late derate), so each descriptor input needs about 70 ps of delay. A
+second hold repair on the saved database, in a session of its own, reached
++15.0 ps at both corners with 2,815 more buffers, so the routing stage's own
+hold repair after global routing is expected to close it.

@@ -1,0 +1,55 @@
+Routing
+=======
+
+route-1: global route of cts-3
+------------------------------
+
+The first routing stage started from cts-3 (93,559 cells, 63.3% with taps
+and macros) with a quarter of the tracks held back on M2 to M5 and 5% on M6
+and M7. The global router found overflow after its first pass and spent 50
+rounds of congestion repair on it, about 50 minutes at 8 threads, without
+clearing it. It then dropped the non-default rule from some clock nets on
+its own and started another 50 rounds::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stats.g_space\[1\].g_entry\[34\].gated_clock
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stats.g_space\[0\].g_entry\[17\].gated_clock
+    [INFO GRT-0102] Start extra iteration 1/50
+
+The run was stopped there. The tree builder had given double spacing to
+1,424 nets at the clock gates' outputs and their first tree nets (256 drop
+counter gates, 256 profile-index gates, 128 countdown gates and the rest),
+which are short but sit packed around the register files, where place-7's
+trial route already overflowed on M4 and M6.
+
+route-2: without the gated nets' spacing rule
+---------------------------------------------
+
+route-2 took the rule off the 1,424 gated clock nets and let the global
+router finish with congestion after 30 rounds. The overflow fell to 309,
+but the detours cost most of the clock period::
+
+    M4              705534        386634           54.80%             3 /  1 / 143
+    M6              610152        306298           50.20%             2 /  0 / 143
+    Total          4224410       2111683           49.99%             8 /  3 / 309
+    global route, before repair:
+    slow     setup WNS  -816.0 ps, TNS -1310518.9 ps, hold WNS -258.6 ps
+    fast     setup WNS  -210.2 ps, TNS   -9800.0 ps, hold WNS -253.4 ps
+
+Two global routes of cts-3 in sessions of their own measured how the
+rounds trade overflow for slack. With one round the slow corner missed
+setup by 78.9 ps (a drop-counter increment) and hold by 31 to 37 ps (the
+descriptor input registers). With five rounds it missed setup by 390.8 ps,
+and 1,590 overflows were left, 1,057 of them on M6 and 430 on M4, while
+the vertical layers were light (M5 42%, M7 11%)::
+
+    M4              705534        386666           54.80%             3 /  0 / 430
+    M6              610152        296062           48.52%             4 /  0 / 1057
+    Total          4224410       1944363           46.03%            12 /  8 / 1590
+
+The register files block M1 to M4 over four columns in the upper half of
+the core, so horizontal traffic across them has M6 alone. route-2 was
+stopped in its first repair. route-3 runs one round of congestion repair,
+keeps the platform's reserve only on the pin-access layers M2 and M3 (0.10
+on M4 and M5, 0.05 on M6 and M7), and leaves the rest to the detailed
+router.
