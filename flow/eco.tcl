@@ -105,7 +105,8 @@ dict for {name net} $touched {
 report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
 
 # Route the touched nets and fill again
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 1 \
+    -congestion_report_file $reports/7_eco_congestion.rpt
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

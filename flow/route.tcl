@@ -52,9 +52,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 
 # Legalize the repairs and reroute the nets they touched
+# The incremental route takes 50 rounds of congestion repair unless told otherwise, and stops with an error on
+# what is left, so it gets the first pass's settings.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+write_db $results/5_1_repair.odb
+global_route -end_incremental -allow_congestion -congestion_iterations 1 \
+    -congestion_report_file $reports/5_1_congestion_repair.rpt
 report_line $report "global route overflow markers after repair: [count_markers $reports/5_1_congestion_repair.rpt]"
 estimate_parasitics -global_routing
 report_line $report "global route, after repair:"

@@ -53,3 +53,19 @@ stopped in its first repair. route-3 runs one round of congestion repair,
 keeps the platform's reserve only on the pin-access layers M2 and M3 (0.10
 on M4 and M5, 0.05 on M6 and M7), and leaves the rest to the detailed
 router.
+
+route-3: one round of congestion repair
+---------------------------------------
+
+With one round and the smaller reserves on M4 to M7, the first pass left
+12,315 overflows, nearly all horizontal, 10,809 of them on M4, and setup
+at SS was -81.2 ps. Every one of the 3,767 congested places of the report
+lies in the upper half of the core over the register file columns (the
+ingress cluster at x = 30 to 90 um and the egress enqueue column at x = 135
+to 150 um). Setup repair reached +5.7 ps and hold repair +15.0 ps with
+1,384 buffers, in 50 minutes. The incremental route after the repairs then
+ran for over 15 minutes without output: without its own options
+`global_route -end_incremental` takes 50 rounds of congestion repair and
+stops with an error on what is left. The run was stopped, the incremental
+route given the first pass's options, and the repaired database is now
+saved ahead of it (route-4).
