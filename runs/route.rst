@@ -69,3 +69,22 @@ ran for over 15 minutes without output: without its own options
 stops with an error on what is left. The run was stopped, the incremental
 route given the first pass's options, and the repaired database is now
 saved ahead of it (route-4).
+
+route-4: detailed routing of the congested design
+-------------------------------------------------
+
+route-4 reran route-3's global route and repairs (the same figures) and
+routed the repaired nets incrementally. At global route after the repairs
+setup was -16.0 ps at SS and hold +19.8 ps at SS and +3.5 ps at FF, and no
+antenna violation was found, so detailed routing started. Its first round
+took 30 minutes at 8 threads and 35 GB, and ended with 93,618 markers::
+
+    Completing 50% with 24783 violations.
+    Completing 100% with 81460 violations.
+    [INFO DRT-0199]   Number of violations = 93618.
+    [INFO DRT-0267] cpu time = 03:51:06, elapsed time = 00:30:20, memory = 33270.26 (MB), peak = 35145.14 (MB)
+
+At 20 to 30 minutes a round, the capped 40 rounds would not have ended in
+the session, and the markers sit where the global route overflowed, so the
+run was stopped in its second round. The plan's floorplan cannot be routed
+on M1 to M7 at this size, which led to place-8 (``place.rst``).
