@@ -74,31 +74,33 @@ if {[llength $macros] != 8} {
     error "floorplan: expected 8 register files, found [llength $macros]"
 }
 
-# Place each space as a 2x2 cluster flush with the north edge
-# The enqueue pair is mirrored so that its pins face the channel, as the dequeue pair's do.
+# Place the register files as four facing pairs in one row flush with the north edge
+# Each pair is an enqueue and a dequeue copy with their pins facing a channel. One row keeps the band that the
+# register files block for M1 to M4 one macro tall, so horizontal wires cross it only over its upper half.
 set macro_width 8.36
 set macro_height 33.6
-set channel 30.0
-dict set centre ing [expr {$margin + 0.25 * $core_width}]
-dict set centre egr [expr {$margin + 0.75 * $core_width}]
-foreach space {ing egr} {
-    set middle [expr {0.432 * round([dict get $centre $space] / 0.432)}]
+set channel 24.0
+set upper_y [expr {$core_top - $macro_height}]
+set pairs [list {ing e0 d0} {ing e1 d1} {egr e0 d0} {egr e1 d1}]
+set index 0
+foreach pair $pairs {
+    lassign $pair space enqueue dequeue
+    set centre [expr {$margin + (2 * $index + 1) * $core_width / 8.0}]
+    set middle [expr {0.432 * round($centre / 0.432)}]
     set left_x [expr {$middle - $channel / 2 - $macro_width}]
     set right_x [expr {$middle + $channel / 2}]
-    set upper_y [expr {$core_top - $macro_height}]
-    set lower_y [expr {$core_top - 2 * $macro_height}]
-    foreach {copy x y orientation} [list e0 $left_x $upper_y MY e1 $left_x $lower_y MY \
-                                         d0 $right_x $upper_y R0 d1 $right_x $lower_y R0] {
+    foreach {copy x orientation} [list $enqueue $left_x MY $dequeue $right_x R0] {
         set inst [dict get $slots $space $copy]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation $orientation
         $inst setPlacementStatus FIRM
     }
 
     # Keep the global placer out of the channel mouth
     # The blockage is soft, so repair buffers may still land there.
-    set mouth_y [expr {$lower_y - 2.0}]
+    set mouth_y [expr {$upper_y - 2.0}]
     create_blockage -region [list [expr {$left_x + $macro_width + 2.0}] [expr {$mouth_y - 4.0}] \
                                   [expr {$right_x - 2.0}] [expr {$mouth_y + 2.0}]] -soft
+    incr index
 }
 
 # Insert taps and cut the rows 2 um clear of the macros
