@@ -171,3 +171,26 @@ Second review
      - Each pool keeps a shared-only count, which the limit and the shared
        check use.
      - ``pools``
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The two 2 x 2 clusters of the plan blocked M1 to M4 over four columns
+       67 um tall. Horizontal wires in the upper half of the core then had
+       M6 alone, and global routing overflowed there (1,934 in the trial
+       route of place-7, 12,315 after one round of congestion repair of the
+       routed run) while the vertical layers stayed light.
+     - serious
+     - The macros stand in one row of four facing pairs with 24 um
+       channels, so the blocked band is one macro tall.
+     - Trial global route of place-8 (no overflow)

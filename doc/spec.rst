@@ -317,6 +317,28 @@ must settle while the clocks are stopped. No edge of ``clk_core`` or
 changes. The flow times ``scan_en`` as a four-cycle multicycle path on that
 basis, and the scan shift test checks the rule at every clock edge.
 
+Floorplan
+---------
+
+The die is 214.7 x 134.2 um, 1.6:1 with its long edge south, sized for 54%
+utilization by the synthesized cells with scan flip-flops and the eight
+macros. The descriptor, decision, pause and notification pins sit on the
+south edge in the interface order, the register port and scan pins on the
+west edge, and ``clk_core`` at the centre of the north edge. Signals route
+on M1 to M7. M8 and M9 carry only the supply straps, with the block's
+supply pins on M9.
+
+The macros stand in one row flush with the north core edge, as four facing
+pairs. Each pair is an enqueue copy (mirrored, pins facing east) and a
+dequeue copy (pins facing west) of one space around a channel 24 um wide
+that holds the row logic of those two copies. The two ingress pairs lie
+west of centre and the two egress pairs east of it. Each macro has a 2 um
+halo, and a soft blockage keeps the placer out of each channel mouth.
+
+The macros block M1 to M4 over their area, so horizontal wires cross them
+on M6 alone. In one row the blocked band is one macro tall (33.6 um), and
+horizontal traffic below it has every layer.
+
 Throughput
 ----------
 

@@ -95,3 +95,25 @@ Not checked here
 
 Hold is reported with ideal clocks before any repair. Scan, the clock tree
 and routing follow in later stages.
+
+Register files in one row
+-------------------------
+
+place-8 places the eight register files as four facing pairs in one row
+along the north edge, each pair an enqueue and a dequeue copy of one space
+around a 24 um channel, in place of the plan's two 2 x 2 clusters. The
+routed run of place-7 had shown every congested place over the register
+file columns, in the upper half of the core, where M6 is the only
+horizontal layer (``route.rst``). In one row the blocked band is one macro
+tall. The same trial route as place-7's (a quarter of every layer held back,
+clock nets left out, ten rounds) now finds no overflow::
+
+    M4              705175        389138           55.18%             0 /  0 /  0
+    M6              470837        234835           49.88%             0 /  0 /  0
+    Total          3929737       1806974           45.98%             0 /  0 /  0
+
+Setup at placement is +4.8 ps (u_ing_adm.deq_write to
+u_ing_adm.enq_write_row[39]), against +16.1 ps for place-7, because the
+copies of a pair now lie 52 um apart. The banned-master (0), SLVT (11.8% of
+placed cells), south pin (407 in order) and floorplan checks pass on it.
+The clock tree and routing of place-8 had not run when this was written.

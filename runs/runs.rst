@@ -101,6 +101,18 @@ Cells are standard cells without taps and fill.
      - 1,934
      - not run
 
+   * - place-8
+     - ffec50e RTL, register files in one row of four facing pairs
+     - placed
+     - 75,663
+     - 79,957
+     - 13,079
+     - +4.8
+     - 0
+     - +8.6 (ideal)
+     - 0
+     - not run
+
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
 place-5 was stopped during its first setup repair, which started from

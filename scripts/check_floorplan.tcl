@@ -86,43 +86,40 @@ foreach space {ing egr} {
         judge 0 "$space space has E0, E1, D0 and D1"
         continue
     }
-    set box {}
     foreach copy {e0 e1 d0 d1} {
         set inst [dict get $slots $space $copy]
-        dict set box $copy [$inst getBBox]
         set orientation [$inst getOrient]
         set wanted [expr {[string index $copy 0] eq "e" ? "MY" : "R0"}]
         judge [expr {$orientation eq $wanted}] "$space $copy orientation $orientation, pins facing the channel ($wanted)"
         judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$space $copy fixed"
-    }
-    set e0 [dict get $box e0]
-    set e1 [dict get $box e1]
-    set d0 [dict get $box d0]
-    set d1 [dict get $box d1]
-    judge [expr {[$e0 yMax] == $core_top && [$d0 yMax] == $core_top}] "$space cluster flush with the north core edge"
-    judge [expr {[$e1 yMax] == [$e0 yMin] && [$d1 yMax] == [$d0 yMin]}] "$space E0 above E1 and D0 above D1"
-    judge [expr {[$e0 xMin] == [$e1 xMin] && [$d0 xMin] == [$d1 xMin]}] "$space columns aligned"
-    set channel [microns [expr {[$d0 xMin] - [$e0 xMax]}]]
-    judge [expr {abs($channel - 30.0) <= 0.5}] [format "$space channel %.2f um, target 30" $channel]
-    set height [microns [expr {[$e0 yMax] - [$e1 yMin]}]]
-    judge [expr {abs($height - 67.2) <= 0.5}] [format "$space cluster %.1f um tall" $height]
-    set middle [expr {([$e0 xMin] + [$d0 xMax]) / 2}]
-    if {$space eq "ing"} {
-        judge [expr {$middle < $die_middle}] "ingress cluster west of centre"
-    } else {
-        judge [expr {$middle > $die_middle}] "egress cluster east of centre"
+        judge [expr {[[$inst getBBox] yMax] == $core_top}] "$space $copy flush with the north core edge"
     }
 
-    # Look for a soft blockage at the channel mouth
-    set mouth 0
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[$blockage isSoft] && [$area xMin] >= [$e1 xMax] && [$area xMax] <= [$d1 xMin]
-            && [$area yMin] < [$e1 yMin] && [$area yMax] > [$e1 yMin] - 2000} {
-            set mouth 1
+    # Check each facing pair and its channel
+    foreach {enqueue dequeue} {e0 d0 e1 d1} {
+        set left [[dict get $slots $space $enqueue] getBBox]
+        set right [[dict get $slots $space $dequeue] getBBox]
+        set channel [microns [expr {[$right xMin] - [$left xMax]}]]
+        judge [expr {abs($channel - 24.0) <= 0.5}] \
+            [format "$space $enqueue and $dequeue face a channel of %.2f um, target 24" $channel]
+        set middle [expr {([$left xMin] + [$right xMax]) / 2}]
+        if {$space eq "ing"} {
+            judge [expr {$middle < $die_middle}] "ingress pair $enqueue and $dequeue west of centre"
+        } else {
+            judge [expr {$middle > $die_middle}] "egress pair $enqueue and $dequeue east of centre"
         }
+
+        # Look for a soft blockage at the channel mouth
+        set mouth 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$blockage isSoft] && [$area xMin] >= [$left xMax] && [$area xMax] <= [$right xMin]
+                && [$area yMin] < [$left yMin] && [$area yMax] > [$left yMin] - 2000} {
+                set mouth 1
+            }
+        }
+        judge $mouth "$space $enqueue and $dequeue channel mouth has a soft blockage"
     }
-    judge $mouth "$space channel mouth has a soft blockage"
 }
 
 # Keep-outs: no row and no cell within 2 um of a register file
