@@ -10,7 +10,7 @@ ports and emits IEEE 802.1Qau congestion notification records. The block is
 built flat on ASAP7 with the fab's approved cell list at 875 MHz, around
 eight `fakeregfile_128x64` macros.
 
-![placed design](runs/place.png)
+![placed design, place-8](runs/place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -18,11 +18,44 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and the flow through placement with scan are
-complete at full size. The clock tree has been built on the placed design
-and its hold repair was still running when this README was written.
-Routing, GDS and the ECO stage exist as first versions and have not run, so
-no whole sign-off run has been made.
+testbench, the constraints and every layout stage are complete at full
+size, and the RTL is frozen. No routed database, GDS or whole sign-off run
+exists yet.
+
+The plan's floorplan, two 2 x 2 clusters of register files, could not be
+routed on M1 to M7: the clusters block M1 to M4 over four columns in the
+upper half of the core, M6 is then the only horizontal layer there, and
+detailed routing of that design (route-4) ended its first round with
+93,618 markers (`runs/route.rst`). The register files now stand in one row
+of four facing pairs along the north edge (place-8), whose trial global
+route has no overflow (`runs/place.rst`). Its clock tree and routing are the
+next runs.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
+| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage` and `--only mutants`, 1acc437 |
+| Setup at SS with OCV | no negative slack | +4.8 ps placed, ideal clocks (place-8); -16.0 ps at global route of the old floorplan (route-4) | runs/place.rst, runs/route.rst |
+| Hold at SS and FF | no negative slack | +19.8 ps at SS and +3.5 ps at FF at global route of the old floorplan (route-4) | runs/route.rst |
+| Clock slew | at most 60 ps at TT | 58.9 ps at SS after the tree of the old floorplan (cts-3) | runs/cts.rst |
+| Routing | no overflow, no marker | trial route of place-8: no overflow; route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/place.rst, runs/route.rst |
+| Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
+| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
+| Static IR drop | within 2.5% a rail | not run | |
+| Power | reported | not run | |
+| Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-8 |
+| South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-8 |
+| Scan shift | every chain flushes | 17 chains pass (16 of 986 or 987 flops, one of 83), `scan_en` settled before every edge | `make check-scan` on place-7, 2c7aafa |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-8 |
+| Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, at `N_PROFILES` = 4 | place-8 |
+
+place-8 was built by `make place` at commit 6be1ae7 (the floorplan of this
+README's commit; synthesis reused from place-7). cts-3 and route-4 ran on
+place-7, the plan's floorplan, with the clock tree stage of ca3ae55 and the
+routing stage of 4e470d1. Earlier runs are in `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -34,46 +67,28 @@ on the same testbench). From here on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message, and CI
 checks coverage on every landing.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, commit ffec50e |
-| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, ffec50e |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage` and `--only mutants`, 1acc437 |
-| Setup at SS with OCV | no negative slack | +16.1 ps placed with scan flops, ideal clocks (place-7) | runs/runs.rst |
-| Hold at SS and FF | no negative slack | -64.7 ps at SS and -49.6 ps at FF after the tree, before hold repair; setup +1.4 ps after repair | cts-2, runs/cts.rst |
-| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 10.5% of placed cells | `make check-slvt`, place-7 |
-| Static IR drop | within 2.5% a rail | not run | |
-| Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-7 |
-| South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-7 |
-| Scan shift | every chain flushes | 17 chains pass (16 of 986 or 987 flops, one of 83) | `make check-scan` on place-7 |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
-| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-7 |
-| Size | about 48,000 cells | 75,663 synthesized, 79,659 placed, at `N_PROFILES` = 4 | place-7 |
-
-place-7 was built by `make place` from a clean copy of commit fe5f913,
-whose RTL and stages through placement are those of this README's commit; earlier runs are in
-`runs/runs.rst`.
-
 ## Open items
 
 Every open item is listed in `signoff/pending`. The main ones:
 
+- The one-row floorplan has been placed but not yet taken through the
+  clock tree, routing, GDS, the ECO stage and the whole sign-off run, so
+  timing with a routed tree, DRC, LVS, antennas, power and IR drop are
+  unmeasured.
 - The size is about 58% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
   counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
-- The split of the drop-counter increment (ffec50e) closed setup at
-  placement, but its equivalence proof against the previous unit did not
-  finish; the bench, coverage and mutants pass on it.
-- The trial route of place-7 still overflows by 1,934, mostly on M4 and M6.
-- Clock tree, routing, GDS, the ECO stage, power and IR drop, and the whole
-  sign-off run have not run to the end.
-- The bench does not reach
-  drop-counter saturation, `N_PROFILES` other than the built value, or a
-  register-port reset during an outstanding access.
-- CI builds through placement, and synthesis with placement alone took 55
-  minutes at 6 threads in place-7, against CI's aim of 20 minutes for the
-  whole pass. No CI pass has been timed yet.
+- Hold repair in the clock tree stage stops early (RSZ-0064) and leaves the
+  descriptor input registers about 26 ps short at FF. A second repair in a
+  session of its own closes them (`runs/cts.rst`), as the routing stage's
+  repair did in route-4.
+- The split of the drop-counter increment (ffec50e) has no equivalence
+  proof against the previous unit; the bench, coverage, mutants and the
+  rtl check of the clock tree netlist pass on it.
+- The bench does not reach drop-counter saturation, `N_PROFILES` other than
+  the built value, or a register-port reset during an outstanding access.
+- CI builds through placement (about 56 minutes in the last pass) against
+  the aim of 20 minutes.
 
 ## Tools
 
