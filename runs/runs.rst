@@ -113,6 +113,29 @@ Cells are standard cells without taps and fill.
      - 0
      - not run
 
+   * - cts-3
+     - place-7, clock tree stage of ca3ae55
+     - clock tree, repaired
+     - 75,663
+     - 93,559
+     - 14,757
+     - 0.0
+     - 0
+     - -26.4 (FF)
+     - not run
+     - not run
+   * - route-4
+     - cts-3, routing stage of 4e470d1
+     - detailed route, stopped in round 2
+     - 75,663
+     - about 95,000
+     - not reported
+     - -16.0 (global route)
+     - -166
+     - +3.5 (FF, global route)
+     - 12,315
+     - 93,618 router markers
+
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
 place-5 was stopped during its first setup repair, which started from
@@ -128,4 +151,5 @@ Records
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
   place-7).
 * ``cts.rst``: the clock tree on place-5, stopped during repair (cts-1),
-  and on place-7 (cts-2), in hold repair when last read.
+  and on place-7 (cts-2 and cts-3).
+* ``route.rst``: routing of cts-3 (route-1 to route-4).
