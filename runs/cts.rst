@@ -113,3 +113,25 @@ the late derate), so each descriptor input needs about 70 ps of delay. A
 second hold repair on the saved database, in a session of its own, reached
 +15.0 ps at both corners with 2,815 more buffers, so the routing stage's own
 hold repair after global routing is expected to close it.
+
+Clock tree of the one-row floorplan
+-----------------------------------
+
+cts-4 ran the clock tree stage of ca3ae55, unchanged, on place-8. 68 leaf
+nets were split for slew (19 in cts-3). The tree spreads wider than on
+place-7, because the register files' channels now lie in four places along
+the north edge, but the port registers stay well inside the sign-off bound::
+
+    after repair:
+    slow     setup WNS    -3.1 ps, TNS      -7.0 ps, hold WNS   -7.5 ps
+    fast     setup WNS   265.6 ps, TNS       0.0 ps, hold WNS  -16.5 ps
+    slow     clk_core 15790 registers, arrival 275.3 to 351.6 ps, mean 311.9 ps, worst slew 65.6 ps
+    slow     clk_core port register furthest from the mean: +14.2 ps (cnm_rec[17]$_SDFF_PN0_)
+    slow     clk_core register file clock pins: +31.6 to +43.7 ps from the mean
+    standard cells: 94424, cell area: 14868.0 um2, utilization with taps and macros: 63.7%
+
+Before repair, setup missed by 258.8 ps at SS. Repair brought it to
+-3.1 ps with 932 resized cells. Hold repair again stopped with RSZ-0064
+after 1,524 buffers, at -16.5 ps at FF. The worst clock slew at SS rose to
+65.6 ps against the 60 ps that sign-off allows at the typical corner, which
+the stage does not report.

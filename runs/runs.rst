@@ -136,6 +136,18 @@ Cells are standard cells without taps and fill.
      - 12,315
      - 93,618 router markers
 
+   * - cts-4
+     - place-8, clock tree stage of ca3ae55
+     - clock tree, repaired
+     - 75,663
+     - 94,424
+     - 14,868
+     - -3.1
+     - -7
+     - -16.5 (FF)
+     - not run
+     - not run
+
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
 place-5 was stopped during its first setup repair, which started from
