@@ -41,7 +41,7 @@ next runs.
 | Clock slew | at most 60 ps at TT | 58.9 ps at SS after the tree of the old floorplan (cts-3) | runs/cts.rst |
 | Routing | no overflow, no marker | trial route of place-8: no overflow; route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/place.rst, runs/route.rst |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
-| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-7 |
+| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
 | Static IR drop | within 2.5% a rail | not run | |
 | Power | reported | not run | |
