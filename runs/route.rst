@@ -88,3 +88,24 @@ At 20 to 30 minutes a round, the capped 40 rounds would not have ended in
 the session, and the markers sit where the global route overflowed, so the
 run was stopped in its second round. The plan's floorplan cannot be routed
 on M1 to M7 at this size, which led to place-8 (``place.rst``).
+
+route-5: the one-row floorplan
+------------------------------
+
+route-5 ran the routing stage of 4e470d1, unchanged, on cts-4. The first
+pass of global routing left 334 overflows against route-3's 12,315, and the
+design missed setup by 49.9 ps at SS before repair::
+
+    M4              793627        427585           53.88%             2 /  0 / 198
+    M6              609847        276861           45.40%             2 /  0 / 113
+    Total          4401395       1884247           42.81%             8 /  3 / 334
+    global route, before repair:
+    slow     setup WNS   -49.9 ps, TNS  -34435.1 ps, hold WNS   -7.8 ps
+    fast     setup WNS   243.9 ps, TNS       0.0 ps, hold WNS  -22.6 ps
+    global route, after repair:
+    slow     setup WNS   -16.8 ps, TNS    -114.2 ps, hold WNS   25.5 ps
+    fast     setup WNS   236.5 ps, TNS       0.0 ps, hold WNS    0.4 ps
+
+Setup repair stopped at -17.7 ps on the ingress shared-room check
+(u_ing_adm.shared_room[9]), and hold repair closed every hold path with
+1,229 buffers. No antenna violation was found.

@@ -28,18 +28,21 @@ upper half of the core, M6 is then the only horizontal layer there, and
 detailed routing of that design (route-4) ended its first round with
 93,618 markers (`runs/route.rst`). The register files now stand in one row
 of four facing pairs along the north edge (place-8), whose trial global
-route has no overflow (`runs/place.rst`). Its clock tree and routing are the
-next runs.
+route has no overflow (`runs/place.rst`). Its clock tree is built (cts-4),
+and its routing run (route-5) left 334 overflows at global route, against
+12,315 for the old floorplan, and was in detailed routing when this README
+was written (`runs/route.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage` and `--only mutants`, 1acc437 |
-| Setup at SS with OCV | no negative slack | +4.8 ps placed, ideal clocks (place-8); -16.0 ps at global route of the old floorplan (route-4) | runs/place.rst, runs/route.rst |
-| Hold at SS and FF | no negative slack | +19.8 ps at SS and +3.5 ps at FF at global route of the old floorplan (route-4) | runs/route.rst |
-| Clock slew | at most 60 ps at TT | 58.9 ps at SS after the tree of the old floorplan (cts-3) | runs/cts.rst |
-| Routing | no overflow, no marker | trial route of place-8: no overflow; route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/place.rst, runs/route.rst |
+| Setup at SS with OCV | no negative slack | -16.8 ps at global route after repair (route-5) | runs/route.rst |
+| Hold at SS and FF | no negative slack | +25.5 ps at SS and +0.4 ps at FF at global route after repair (route-5) | runs/route.rst |
+| Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-4); typical not measured | runs/cts.rst |
+| Port registers | within 30 ps of the mean arrival | +14.2 ps at SS, +9.9 ps at FF (cts-4) | runs/cts.rst |
+| Routing | no overflow, no marker | 334 overflows at global route (route-5), detailed routing unfinished; route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
@@ -53,9 +56,10 @@ next runs.
 | Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, at `N_PROFILES` = 4 | place-8 |
 
 place-8 was built by `make place` at commit 6be1ae7 (the floorplan of this
-README's commit; synthesis reused from place-7). cts-3 and route-4 ran on
-place-7, the plan's floorplan, with the clock tree stage of ca3ae55 and the
-routing stage of 4e470d1. Earlier runs are in `runs/runs.rst`.
+README's commit; synthesis reused from place-7). cts-4 ran the clock tree
+stage of ca3ae55 on it, and route-5 the routing stage of 4e470d1, both
+unchanged since. cts-3 and route-4 ran the same stages on place-7, the
+plan's floorplan. Earlier runs are in `runs/runs.rst`.
 
 ## RTL freeze
 
