@@ -37,8 +37,12 @@ PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(SCAN_STAMP),$(PLACE_INPUTS)
 CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl
 CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
 
-ROUTE_INPUTS = flow/common.tcl flow/corners.tcl flow/route.tcl
-ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(CTS_STAMP),$(ROUTE_INPUTS))
+ROUTE_GLOBAL_INPUTS = flow/common.tcl flow/corners.tcl flow/route_global.tcl
+ROUTE_GLOBAL_STAMP := $(BUILD)/stamps/route_global-$(call digest,$(CTS_STAMP),$(ROUTE_GLOBAL_INPUTS))
+
+DETAIL_ROUTE_ROUNDS ?= 40
+ROUTE_INPUTS = flow/common.tcl flow/corners.tcl flow/route_detail.tcl
+ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAIL_ROUTE_ROUNDS),$(ROUTE_INPUTS))
 
 FINISH_INPUTS = flow/common.tcl flow/corners.tcl flow/finish.tcl
 FINISH_STAMP := $(BUILD)/stamps/finish-$(call digest,$(ROUTE_STAMP),$(FINISH_INPUTS))
@@ -49,7 +53,7 @@ ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP),$(ECO_INPUTS))
 VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl
 VIEWS_STAMP := $(BUILD)/stamps/views-$(call digest,$(ECO_STAMP),$(VIEWS_INPUTS))
 
-.PHONY: cell-list synth floorplan pins pdn scan place cts route finish eco gds views signoff south-pins
+.PHONY: cell-list synth floorplan pins pdn scan place cts route-global route finish eco gds views signoff south-pins
 .PHONY: check-masters check-slvt check-pins check-floorplan
 
 cell-list: $(CELL_LIST_STAMP)
@@ -60,6 +64,7 @@ pdn: $(PDN_STAMP)
 scan: $(SCAN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
+route-global: $(ROUTE_GLOBAL_STAMP)
 route: $(ROUTE_STAMP)
 finish: $(FINISH_STAMP)
 eco gds: $(ECO_STAMP)
@@ -118,8 +123,14 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -f $(BUILD)/stamps/cts-*
 	touch $@
 
-$(ROUTE_STAMP): | $(CTS_STAMP)
-	$(call logged,$(BUILD)/logs/5_route.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl)
+$(ROUTE_GLOBAL_STAMP): | $(CTS_STAMP)
+	$(call logged,$(BUILD)/logs/5_1_route_global.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_global.tcl)
+	rm -f $(BUILD)/stamps/route_global-*
+	touch $@
+
+$(ROUTE_STAMP): | $(ROUTE_GLOBAL_STAMP)
+	$(call logged,$(BUILD)/logs/5_2_route_detail.log,BUILD_DIR=$(BUILD) DETAIL_ROUTE_ROUNDS=$(DETAIL_ROUTE_ROUNDS) \
+	    $(OPENROAD) flow/route_detail.tcl)
 	rm -f $(BUILD)/stamps/route-*
 	touch $@
 

@@ -109,3 +109,17 @@ design missed setup by 49.9 ps at SS before repair::
 Setup repair stopped at -17.7 ps on the ingress shared-room check
 (u_ing_adm.shared_room[9]), and hold repair closed every hold path with
 1,229 buffers. No antenna violation was found.
+
+Detailed routing of route-5 was stopped after its first round, which ended
+with 70,892 markers (93,618 in route-4), 34 minutes after it started. At
+that pace the capped 40 rounds would run for hours. The routing stage was
+then split in two, global routing with its repairs (``route_global.tcl``,
+the commands of route-5 unchanged) and detailed routing
+(``route_detail.tcl``), so that a detailed route restarts from the saved
+global database. The new global stage was marked done on route-5's
+database with ``make -t route-global`` rather than run again.
+
+route-6 is a shakeout of every later stage and of the whole sign-off run
+on that database: ``make finish DETAIL_ROUTE_ROUNDS=1`` routes one round
+only, so its layout carries the first round's markers and its sign-off
+figures for routing, DRC and LVS say nothing about a finished route.

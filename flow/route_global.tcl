@@ -1,4 +1,4 @@
-# Routing
+# Global routing
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -81,16 +81,4 @@ if {$worst < -30.0} {
     close $report
     error [format "route: setup WNS %.1f ps at global route, too far off to route in detail" $worst]
 }
-
-# Route in detail
-# The rounds are capped at 40, so that a route that stalls on leftover congestion still saves its database.
-detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/5_2_maze.log -droute_end_iter 40 \
-    -drc_report_iter_step 10 -verbose 1
-set violations [check_antennas -report_file $reports/5_2_antennas.rpt]
-report_line $report "antenna violations after detailed route: $violations"
-write_db $results/5_2_route.odb
-
-report_line $report "detailed route markers: [count_markers $reports/5_2_route_drc.rpt]"
 close $report
-report_checks -path_delay max -group_path_count 10 -format end >> $reports/5_route.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $reports/5_route.rpt
