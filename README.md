@@ -107,7 +107,12 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
-| `make place` | floorplan, pins, power grid and placement, each saving a database |
+| `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
+| `make cts` | clock tree, with the register files on leaf buffers of their own, and repair at SS and FF |
+| `make route-global`, `make route` | global routing with repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, 40 by default) |
+| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database |
+| `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
+| `make signoff` | the project's own checks on the final layout, then `signoff run` whole |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
 | `.ci/run` | the CI checks |
