@@ -123,3 +123,16 @@ route-6 is a shakeout of every later stage and of the whole sign-off run
 on that database: ``make finish DETAIL_ROUTE_ROUNDS=1`` routes one round
 only, so its layout carries the first round's markers and its sign-off
 figures for routing, DRC and LVS say nothing about a finished route.
+
+Its two rounds (the cap of 1 lets rounds 0 and 1 run) took 64 minutes and
+halved the markers in the second round::
+
+    [INFO DRT-0199]   Number of violations = 70892.
+    [INFO DRT-0199]   Number of violations = 28845.
+    antenna violations after detailed route: 0
+
+Of the 25,554 markers in the router's report, 10,000 are end-of-line
+keep-outs (M2, M4, M3), 5,098 shorts (M4 1,680, M2 1,615, M3 1,309) and
+4,386 metal spacing. About half lie in the south-west of the core (x 0 to
+60 um, y 30 to 90 um), where the register port, the profiles and the west
+pins sit, and not over the register files.
