@@ -136,3 +136,20 @@ keep-outs (M2, M4, M3), 5,098 shorts (M4 1,680, M2 1,615, M3 1,309) and
 4,386 metal spacing. About half lie in the south-west of the core (x 0 to
 60 um, y 30 to 90 um), where the register port, the profiles and the west
 pins sit, and not over the register files.
+
+The finish stage of ba6c715 then filled the rows, wrote the final
+database, netlist and SPEF, and streamed the GDS (197 MB, the register
+files as empty cells). Its own timing with the extracted parasitics, in
+one session with all three corners, gives::
+
+    slow     setup WNS  -112.6 ps, TNS  -67126.6 ps, hold WNS   22.4 ps
+    typical  setup WNS   152.2 ps, TNS       0.0 ps, hold WNS    6.7 ps
+    fast     setup WNS   228.6 ps, TNS       0.0 ps, hold WNS   -1.1 ps
+    typical  clk_core 15790 registers, arrival 199.2 to 260.5 ps, mean 229.3 ps, worst slew 93.0 ps
+    typical  clk_core port register furthest from the mean: +7.8 ps (cnm_rec[17]$_SDFF_PN0_)
+    standard cells: 97906, cell area: 15132.6 um2, utilization with taps and macros: 64.6%
+
+Setup lost about 96 ps from global route and the worst clock slew rose to
+93 ps at the typical corner, which is what the leftover shorts and detours
+of a two-round route give; neither figure stands for a finished route.
+``route6.png`` is the layout picture.
