@@ -19,8 +19,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is **not signed off**. The RTL, the reference model, the
 testbench, the constraints and every layout stage are complete at full
-size, and the RTL is frozen. No routed database, GDS or whole sign-off run
-exists yet.
+size, and the RTL is frozen.
 
 The plan's floorplan, two 2 x 2 clusters of register files, could not be
 routed on M1 to M7: the clusters block M1 to M4 over four columns in the
@@ -28,10 +27,13 @@ upper half of the core, M6 is then the only horizontal layer there, and
 detailed routing of that design (route-4) ended its first round with
 93,618 markers (`runs/route.rst`). The register files now stand in one row
 of four facing pairs along the north edge (place-8), whose trial global
-route has no overflow (`runs/place.rst`). Its clock tree is built (cts-4),
-and its routing run (route-5) left 334 overflows at global route, against
-12,315 for the old floorplan, and was in detailed routing when this README
-was written (`runs/route.rst`).
+route has no overflow (`runs/place.rst`), and the clock tree (cts-4) and
+global routing with repair (route-5, 334 overflows) ran on it. A full
+detailed route takes more rounds than the session had, so route-6 took
+that global database through two detailed rounds (28,845 markers left),
+the finish stage and the GDS, to shake out the later stages and the
+sign-off run. Its routing, DRC, LVS and timing figures stand for a route
+that is not finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +44,8 @@ was written (`runs/route.rst`).
 | Hold at SS and FF | no negative slack | +25.5 ps at SS and +0.4 ps at FF at global route after repair (route-5) | runs/route.rst |
 | Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-4); typical not measured | runs/cts.rst |
 | Port registers | within 30 ps of the mean arrival | +14.2 ps at SS, +9.9 ps at FF (cts-4) | runs/cts.rst |
-| Routing | no overflow, no marker | 334 overflows at global route (route-5), detailed routing unfinished; route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
+| Routing | no overflow, no marker | 334 overflows at global route (route-5); 28,845 markers after two detailed rounds (route-6); route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, antenna, size, structure, equiv and crossings pass on route-6's database; power computed | `signoff run` whole and `--only` runs on route-6, started at 96784bd |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
@@ -75,10 +78,11 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- The one-row floorplan has been placed but not yet taken through the
-  clock tree, routing, GDS, the ECO stage and the whole sign-off run, so
-  timing with a routed tree, DRC, LVS, antennas, power and IR drop are
-  unmeasured.
+- The one-row floorplan has not had a full detailed route. Two rounds
+  left 28,845 markers, half of them in the south-west of the core where the
+  register port and the profiles sit, and the second round halved the
+  first's. Routing, DRC, LVS, slack, clock slew and IR drop therefore stay
+  open, and the ECO stage has not run.
 - The size is about 58% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
   counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
