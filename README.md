@@ -49,8 +49,8 @@ that is not finished.
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
-| Static IR drop | within 2.5% a rail | not run | |
-| Power | reported | not run | |
+| Static IR drop | within 2.5% a rail | 2.35% (16.4 mV), each macro at 1.4 mW | `signoff --only power,ir` on route-6 |
+| Power | reported | 67.8 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | `signoff --only power,ir` on route-6 |
 | Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-8 |
 | South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-8 |
 | Scan shift | every chain flushes | 17 chains pass (16 of 986 or 987 flops, one of 83), `scan_en` settled before every edge | `make check-scan` on place-7, 2c7aafa |
