@@ -45,7 +45,7 @@ that is not finished.
 | Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-4); typical not measured | runs/cts.rst |
 | Port registers | within 30 ps of the mean arrival | +14.2 ps at SS, +9.9 ps at FF (cts-4) | runs/cts.rst |
 | Routing | no overflow, no marker | 334 overflows at global route (route-5); 28,845 markers after two detailed rounds (route-6); route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, antenna, size, structure, equiv and crossings pass on route-6's database; power computed | `signoff run` whole and `--only` runs on route-6, started at 96784bd |
+| Layout and logic checks of the final database | pass | placement, macros, grid, antenna, size, structure, equiv, rtl, crossings, gatesim, corners and parasitics pass on route-6's database | `signoff run` whole and `--only` runs on route-6, started at 96784bd |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
