@@ -61,7 +61,9 @@ that is not finished.
 place-8 was built by `make place` at commit 6be1ae7 (the floorplan of this
 README's commit; synthesis reused from place-7). cts-4 ran the clock tree
 stage of ca3ae55 on it, and route-5 the routing stage of 4e470d1, both
-unchanged since. cts-3 and route-4 ran the same stages on place-7, the
+unchanged since. route-6 ran `make finish DETAIL_ROUTE_ROUNDS=1` at ba6c715
+on route-5's global database, and the sign-off figures on it come from
+`signoff run` started at 96784bd. cts-3 and route-4 ran the same stages on place-7, the
 plan's floorplan. Earlier runs are in `runs/runs.rst`.
 
 ## RTL freeze
