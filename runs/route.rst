@@ -153,3 +153,12 @@ Setup lost about 96 ps from global route and the worst clock slew rose to
 93 ps at the typical corner, which is what the leftover shorts and detours
 of a two-round route give; neither figure stands for a finished route.
 ``route6.png`` is the layout picture.
+
+The whole sign-off run on route-6 (started at 96784bd) ended with
+SIGNOFF FAIL. Every check named under "failed" failed only on its pending
+row, which then had nothing left to cover (those rows were removed
+afterwards). The open checks are routing, drc, lvs, slack (-112.6 ps setup
+at SS, -1.1 ps hold at FF), clocks (93.0 ps clock slew at TT against 60),
+electrical and record::
+
+    SIGNOFF FAIL afc_engine (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics; open: routing, drc, lvs, slack, clocks, electrical, record
