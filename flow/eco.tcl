@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set final $build/final
 read_db $final/afc_engine.odb
-read_corner_views
+read_corner_views {slow typical fast}
 apply_settings
 set clock_tree_built 1
 read_sdc constraints/afc_engine_flow.sdc
@@ -44,7 +44,12 @@ report_corners $report
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+set clock_slew 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clock_slew [expr {max($clock_slew, [[lindex [$pin vertices] 0] slew_scenes_string rise [list [sta::find_scene typical]] max 0 2])}]
+}
+report_line $report [format "worst register clock slew at the typical corner: %.1f ps" $clock_slew]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_slew <= 55.0} {
     report_line $report "nothing to repair, the database is left as it is"
     close $report
     exit
@@ -56,6 +61,29 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Strengthen the clock buffers behind slow register clock edges
+# The limit is 60 ps at the typical corner. A buffer whose flops see more than 55 ps moves one size up, so that the
+# latency of its branch changes little ahead of the timing repair.
+set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set typical [list [sta::find_scene typical]]
+set slow_buffers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $typical max 0 2]
+    if {$slew <= 55.0} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $stronger [[[$driver getInst] getMaster] getName]]} {
+        dict set slow_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+}
+dict for {name buffer} $slow_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $stronger [[$buffer getMaster] getName]]]
+}
+report_line $report "clock buffers upsized for slew: [dict size $slow_buffers]"
 
 # Repair on the routed database
 remove_fillers
