@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/corners.tcl
 set final $build/final
+# The stage runs alone and is mostly detailed routing, so it takes 12 threads, pinned like the main route
+set_thread_count 12
 read_db $final/afc_engine.odb
 read_corner_views {slow typical fast}
 apply_settings
@@ -135,7 +137,11 @@ report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict
 # Route the touched nets and fill again
 global_route -end_incremental -allow_congestion -congestion_iterations 1 \
     -congestion_report_file $reports/7_eco_congestion.rpt
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+# Cap the rounds, so that markers left by the main route cannot hold the stage for hours
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 10 -verbose 1
+set handle [open $reports/7_eco_drc.rpt]
+report_line $report "detailed route markers after the ECO: [regexp -all -line {^violation type} [read $handle]]"
+close $handle
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
