@@ -31,7 +31,9 @@ PDN_STAMP := $(BUILD)/stamps/pdn-$(call digest,$(PINS_STAMP),$(PDN_INPUTS))
 SCAN_INPUTS = flow/common.tcl flow/scan.tcl
 SCAN_STAMP := $(BUILD)/stamps/scan-$(call digest,$(PDN_STAMP),$(SCAN_INPUTS))
 
-PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = flow/common.tcl flow/global_place_stage.tcl flow/global_place.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_STAMP := $(BUILD)/stamps/global_place-$(call digest,$(SCAN_STAMP),$(GLOBAL_PLACE_INPUTS))
+PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(SCAN_STAMP),$(PLACE_INPUTS))
 
 CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl
@@ -53,7 +55,7 @@ ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP),$(ECO_INPUTS))
 VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl
 VIEWS_STAMP := $(BUILD)/stamps/views-$(call digest,$(ECO_STAMP),$(VIEWS_INPUTS))
 
-.PHONY: cell-list synth floorplan pins pdn scan place cts route-global route finish eco gds views signoff south-pins
+.PHONY: cell-list synth floorplan pins pdn scan place-global place cts route-global route finish eco gds views signoff south-pins
 .PHONY: check-masters check-slvt check-pins check-floorplan
 
 cell-list: $(CELL_LIST_STAMP)
@@ -62,6 +64,7 @@ floorplan: $(FLOORPLAN_STAMP)
 pins: $(PINS_STAMP)
 pdn: $(PDN_STAMP)
 scan: $(SCAN_STAMP)
+place-global: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route-global: $(ROUTE_GLOBAL_STAMP)
@@ -110,6 +113,11 @@ $(PDN_STAMP): | $(PINS_STAMP)
 $(SCAN_STAMP): | $(PDN_STAMP)
 	$(call logged,$(BUILD)/logs/2_4_scan.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl)
 	rm -f $(BUILD)/stamps/scan-*
+	touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(SCAN_STAMP)
+	$(call logged,$(BUILD)/logs/3_1_global_place.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/global_place_stage.tcl)
+	rm -f $(BUILD)/stamps/global_place-*
 	touch $@
 
 $(PLACE_STAMP): | $(SCAN_STAMP)
@@ -191,18 +199,22 @@ south-pins:
 	tclsh flow/make_south_pins.tcl
 
 # Project checks
-check-masters: synth place
+# They judge the placed database, or with CHECK_STAGE=place-global the globally placed one, as CI builds it.
+CHECK_STAGE ?= place
+CHECK_DATABASE = $(BUILD)/results/$(if $(filter place-global,$(CHECK_STAGE)),3_1_global_place,3_place).odb
+
+check-masters: synth $(CHECK_STAGE)
 	python3 scripts/check_masters.py --approved build/celllist/approved.txt --macro $(MACRO) \
-	    $(BUILD)/results/1_synth.v $(BUILD)/results/3_place.odb
+	    $(BUILD)/results/1_synth.v $(CHECK_DATABASE)
 
-check-slvt: synth place
-	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(BUILD)/results/3_place.odb
+check-slvt: synth $(CHECK_STAGE)
+	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(CHECK_DATABASE)
 
-check-pins: place
-	DATABASE=$(BUILD)/results/3_place.odb $(OPENROAD) scripts/check_south_pins.tcl
+check-pins: $(CHECK_STAGE)
+	DATABASE=$(CHECK_DATABASE) $(OPENROAD) scripts/check_south_pins.tcl
 
-check-floorplan: place
-	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(CHECK_STAGE)
+	BUILD_DIR=$(BUILD) DATABASE=$(CHECK_DATABASE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Four-state reset simulation of the RTL, and a scan shift through every chain of the placed netlist
 .PHONY: check-four-state check-scan
@@ -210,5 +222,5 @@ check-floorplan: place
 check-four-state:
 	scripts/four_state.sh
 
-check-scan:
-	python3 scripts/scan_shift.py
+check-scan: $(CHECK_STAGE)
+	python3 scripts/scan_shift.py --database $(CHECK_DATABASE)

@@ -139,9 +139,6 @@ global_route -end_incremental -allow_congestion -congestion_iterations 1 \
     -congestion_report_file $reports/7_eco_congestion.rpt
 # Cap the rounds, so that markers left by the main route cannot hold the stage for hours
 detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 10 -verbose 1
-set handle [open $reports/7_eco_drc.rpt]
-report_line $report "detailed route markers after the ECO: [regexp -all -line {^violation type} [read $handle]]"
-close $handle
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
@@ -149,6 +146,11 @@ check_placement -verbose
 
 # Write the final views again
 write_final $final
+
+# Count the router's markers
+set handle [open $reports/7_eco_drc.rpt]
+report_line $report "detailed route markers after the ECO: [regexp -all -line {^violation type} [read $handle]]"
+close $handle
 
 # Report timing with fresh extraction
 extract_corners $final/afc_engine.spef

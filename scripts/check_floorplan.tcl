@@ -1,7 +1,7 @@
 # Floorplan target check
 
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-set placed $build/results/3_place.odb
+set placed [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/results/3_place.odb"}]
 set floorplan $build/results/2_1_floorplan.odb
 foreach path [list $placed $floorplan flow/south_pins.txt flow/common.tcl] {
     if {![file exists $path]} {
