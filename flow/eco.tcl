@@ -156,4 +156,6 @@ close $handle
 extract_corners $final/afc_engine.spef
 report_line $report "after the ECO:"
 report_corners $report
+report_clocks $report
+report_design $report
 close $report
