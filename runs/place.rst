@@ -117,3 +117,29 @@ u_ing_adm.enq_write_row[39]), against +16.1 ps for place-7, because the
 copies of a pair now lie 52 um apart. The banned-master (0), SLVT (11.8% of
 placed cells), south pin (407 in order) and floorplan checks pass on it.
 The clock tree and routing of place-8 had not run when this was written.
+
+Global placement stage for CI
+-----------------------------
+
+CI took about 56 minutes, most of it in ``make place``, whose repair and
+legalization rounds follow the global placement. The commands up to the
+stitched scan chains and buffered ports now stand in ``global_place.tcl``,
+which ``place.tcl`` sources in the same session, and ``make place-global``
+runs them alone, legalizes without repair and saves
+``3_1_global_place.odb``. CI builds that stage only.
+
+The split was checked in a build folder of its own from the synthesized
+netlist of place-8. ``make place`` there gave a database equal to place-8's
+in every instance's name, master, location and orientation and in every
+net's connections (165,154 lines compared), with the same report (setup
++4.8 ps, 79,957 cells). The later stages of this build were therefore
+marked done with ``make -t`` rather than run again. In that folder, under
+load from a detailed route, the global stage took 29 minutes and the whole
+placement 62.
+
+On the globally placed database the floorplan check first failed on 260
+rows or cells inside the register files' keep-outs, because the global
+placer does not hold them. After legalization it passed, as did the south
+pin (407 in order), banned-master (0), SLVT (8.9% of placed cells) and scan
+shift (17 chains) checks, and ``signoff run --early`` (SIGNOFF PARTIAL, 5
+checks passed).

@@ -97,8 +97,9 @@ Every open item is listed in `signoff/pending`. The main ones:
   rtl check of the clock tree netlist pass on it.
 - The bench does not reach drop-counter saturation, `N_PROFILES` other than
   the built value, or a register-port reset during an outstanding access.
-- CI builds through placement (about 56 minutes in the last pass) against
-  the aim of 20 minutes.
+- CI builds through global placement only. The global stage took 29
+  minutes in a trial under load, so CI still runs over its aim of 20
+  minutes.
 
 ## Tools
 
@@ -113,13 +114,14 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
+| `make place-global` | floorplan, pins, power grid, scan flops, then global placement with the chains stitched, legalized without repair (the CI stage) |
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, and repair at SS and FF |
 | `make route-global`, `make route` | global routing with repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, 40 by default) |
 | `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole |
-| `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database |
+| `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
 | `.ci/run` | the CI checks |
 
