@@ -92,9 +92,13 @@ Every open item is listed in `signoff/pending`. The main ones:
   descriptor input registers about 26 ps short at FF. A second repair in a
   session of its own closes them (`runs/cts.rst`), as the routing stage's
   repair did in route-4.
-- The split of the drop-counter increment (ffec50e) has no equivalence
-  proof against the previous unit; the bench, coverage, mutants and the
-  rtl check of the clock tree netlist pass on it.
+- The split of the drop-counter increment (ffec50e) is proved equal to the
+  unit before it at the ports and in every register that can be read, from
+  the first reset on (`formal/stats_split/run.sh`, four bounded induction
+  checks in about four minutes). Counts behind a set read-as-zero flag
+  differ between the two units and are never read. The proof covers
+  `afc_stats` alone and treats each clock gate as a register enable, which
+  holds while `scan_en` changes only with the clocks stopped.
 - The bench does not reach drop-counter saturation, `N_PROFILES` other than
   the built value, or a register-port reset during an outstanding access.
 - CI builds through global placement only. The global stage took 29
@@ -123,6 +127,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
+| `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
 
 The test command, which `.ci/run` runs, is
