@@ -42,6 +42,24 @@ if {$current} {
 report_line $report "before the ECO:"
 report_corners $report
 
+# Collect the signal nets that the main route left in its markers
+set handle [open $reports/5_2_route_drc.rpt]
+set marked {}
+set unknown 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        incr unknown
+    } elseif {[$net getSigType] ni {POWER GROUND}} {
+        dict set marked [$net getName] $net
+    }
+}
+close $handle
+report_line $report "nets in the main route's markers: [dict size $marked], names not found: $unknown"
+
 # Stop here when nothing is violated
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -51,7 +69,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set clock_slew [expr {max($clock_slew, [[lindex [$pin vertices] 0] slew_scenes_string rise [list [sta::find_scene typical]] max 0 2])}]
 }
 report_line $report [format "worst register clock slew at the typical corner: %.1f ps" $clock_slew]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_slew <= 55.0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_slew <= 55.0 && [dict size $marked] == 0} {
     report_line $report "nothing to repair, the database is left as it is"
     close $report
     exit
@@ -126,6 +144,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Route the marked nets again from fresh guides as well
+# The router's repair rounds left them in place; ripped up whole, they can take other tracks.
+set touched [dict merge $touched $marked]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

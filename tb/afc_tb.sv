@@ -281,8 +281,10 @@ module afc_tb;
   end
 
   // Compare the register port in every register port cycle
+  bit port_compare_on;
+
   always @(negedge clk_csr) begin
-    if (compare_on) begin
+    if (compare_on && port_compare_on) begin
       if (dut_csr_ack !== model_csr_ack) mismatch("csr_ack", 128'(dut_csr_ack), 128'(model_csr_ack));
       if (dut_csr_rdata !== model_csr_rdata) mismatch("csr_rdata", 128'(dut_csr_rdata), 128'(model_csr_rdata));
     end
@@ -1694,6 +1696,367 @@ module afc_tb;
     expect_empty("after the register port reset");
   endtask
 
+  // Resets during an outstanding access test
+
+  localparam int WATCHED = 16;
+
+  logic [11:0] watch_address [WATCHED];
+  logic [31:0] watch_value [WATCHED];
+  logic [31:0] watch_first [WATCHED];
+  logic [31:0] watch_second [WATCHED];
+
+  task automatic watch(input int index, input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    watch_address[index] = address;
+    watch_value[index] = first;
+    watch_first[index] = first;
+    watch_second[index] = second;
+  endtask
+
+  // Value that a write to a watched register changes it to
+  function automatic logic [31:0] watch_next(input int index);
+    return (watch_value[index] == watch_first[index]) ? watch_second[index] : watch_first[index];
+  endfunction
+
+  // Read every watched register
+  task automatic expect_watched(input string what);
+    for (int i = 0; i < WATCHED; i++)
+      csr_expect(watch_address[i], watch_value[i], $sformatf("%s, watched register %0d", what, i));
+  endtask
+
+  // Read a watched register and the two listed beside it
+  task automatic expect_around(input int index, input string what);
+    for (int step = -1; step <= 1; step++) begin
+      int i;
+      i = (index + step + WATCHED) % WATCHED;
+      csr_expect(watch_address[i], watch_value[i], what);
+    end
+  endtask
+
+  // Give the pins the values of an idle host
+  task automatic scramble_request();
+    csr_req = 0;
+    csr_we = 1'($urandom);
+    csr_addr = 12'($urandom);
+    csr_wdata = $urandom;
+  endtask
+
+  // Drive one access on the falling register port edges, step 0 raising the request. The reset pin
+  // falls at step lead (before the request when negative) and rises length steps later. The domain
+  // clears the port from step lead + 3 to step lead + length + 2. An abandoned access lowers the
+  // request inside that window, a held one keeps it until the acknowledge.
+  task automatic port_reset_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int lead, input int length, input bit hold,
+                                   output bit acknowledged, output int ack_step, output logic [31:0] read_data);
+    int first;
+    int cleared_first;
+    int cleared_last;
+    int drop;
+    int last;
+    int dirty_step;
+    int stray_step;
+
+    repeat ($urandom_range(0, 7)) @(negedge clk_csr);
+    first = (lead < 0) ? lead : 0;
+    cleared_first = lead + 3;
+    cleared_last = lead + length + 2;
+    drop = (cleared_first > 1) ? cleared_first : 1;
+    last = hold ? cleared_last + 40 : cleared_last + 8;
+    acknowledged = 0;
+    ack_step = 0;
+    read_data = 0;
+    dirty_step = 0;
+    stray_step = 0;
+
+    for (int step = first; step <= last; step++) begin
+      if (step > first) @(negedge clk_csr);
+
+      // Sample the port
+      if (step >= 1 && dut_csr_ack === 1'b1 && !acknowledged && csr_req) begin
+        acknowledged = 1;
+        ack_step = step;
+        read_data = dut_csr_rdata;
+        scramble_request();
+      end else if (step >= cleared_first && dut_csr_ack !== 1'b0 && (!hold || step <= cleared_last) && stray_step == 0) begin
+        stray_step = step;
+      end
+      if (step >= cleared_first && step <= cleared_last && (dut_csr_ack !== 1'b0 || dut_csr_rdata !== 0) && dirty_step == 0)
+        dirty_step = step;
+      if (hold && acknowledged) break;
+
+      // Drive the request and the reset pin
+      if (step == 0) begin
+        csr_we = write;
+        csr_addr = address;
+        csr_wdata = data;
+        csr_req = 1;
+      end
+      if (step == lead) rst_csr_n = 0;
+      if (step == lead + length) rst_csr_n = 1;
+      if (step == drop && !hold && csr_req) scramble_request();
+    end
+
+    check(rst_csr_n === 1'b1, "register port reset pin released");
+    check(dirty_step == 0, $sformatf("acknowledge and read data cleared in the register port reset, step %0d", dirty_step));
+    check(stray_step == 0, $sformatf("no acknowledge from the reset onwards without a request, step %0d", stray_step));
+    check(!acknowledged || ack_step > lead, $sformatf("access still outstanding when the reset pin fell, acknowledged at step %0d", ack_step));
+    if (hold) check(acknowledged, "held request performed after the register port reset");
+    if (acknowledged && write) check(read_data == 0, $sformatf("read data after an acknowledged write is %h", read_data));
+    if (csr_req) scramble_request();
+    while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
+  endtask
+
+  // Drive one access and pulse the core reset pin for 40 core cycles, from the falling core edge that
+  // comes offset cycles after the request. The host holds the request until the acknowledge. An early
+  // acknowledge, seen before the core leaves reset, belongs to an access performed before the reset.
+  task automatic core_reset_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int offset, output bit early, output logic [31:0] read_data);
+    bit acknowledged;
+    bit pin_low;
+    int step;
+
+    repeat ($urandom_range(0, 7)) @(negedge clk_csr);
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1;
+    acknowledged = 0;
+    early = 0;
+    pin_low = 0;
+    read_data = 0;
+    step = 0;
+    fork
+      begin
+        repeat (offset + 1) @(negedge clk_core);
+        rst_core_n = 0;
+        pin_low = 1;
+        repeat (40) @(negedge clk_core);
+        rst_core_n = 1;
+      end
+      begin
+        while (dut_csr_ack !== 1'b1 && step < 60) begin
+          @(negedge clk_csr);
+          step = step + 1;
+        end
+        acknowledged = (dut_csr_ack === 1'b1);
+        read_data = dut_csr_rdata;
+        early = pin_low && (rst_core_n === 1'b0 || dut_dec_ready !== 1'b1);
+        check(pin_low, $sformatf("access still outstanding when the core reset pin fell, acknowledged at step %0d", step));
+        scramble_request();
+        while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
+      end
+    join
+    check(acknowledged, "access acknowledged across the core reset");
+    check(!early || step <= 4, $sformatf("acknowledge in the core reset only from an access before it, step %0d", step));
+    if (acknowledged && write) check(read_data == 0, $sformatf("read data after an acknowledged write is %h", read_data));
+    while (dut_dec_ready !== 1'b1) @(negedge clk_csr);
+  endtask
+
+  task automatic test_csr_reset_access();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit acknowledged;
+    bit early;
+    int ack_step;
+    int admits_before;
+    int index;
+    int landed;
+    int early_reads;
+    int early_writes;
+    int answered;
+    string kind;
+    string timing;
+    int offsets [6] = '{0, 3, 4, 5, 6, 9};
+    int targets [10] = '{2, 3, 5, 7, 8, 9, 10, 12, 13, 14};
+
+    $display("PHASE configuration for the reset cases");
+    set_pool(ING, 0, 3000, 200);
+    set_pool(EGR, 0, 4000, 300);
+    set_ing_profile(0, 16, 0, 0, 5);
+    set_ing_profile(1, 8, 0, 0, 6);
+    set_egr_profile(0, 16, 6, 90, 2);
+    csr_write(port_limit_addr(ING, 3), 1500);
+    csr_write(port_limit_addr(EGR, 3), 2000);
+    csr_write(profile_index_addr(ING, 5), 1);
+    csr_write(profile_index_addr(EGR, 5), 1);
+    watch(0, ADDR_ID, 32'hAFC0_0100 | 32'(N_PROFILES), 0);
+    watch(1, ADDR_ERR_INJECT, 0, 0);
+    watch(2, pool_size_addr(ING, 0), 3000, 2000);
+    watch(3, pool_reserve_addr(ING, 0), 200, 450);
+    watch(4, pool_size_addr(ING, 1), 8192, 0);
+    watch(5, pool_size_addr(EGR, 0), 4000, 2500);
+    watch(6, pool_reserve_addr(EGR, 0), 300, 0);
+    watch(7, port_limit_addr(ING, 3), 1500, 700);
+    watch(8, port_limit_addr(EGR, 3), 2000, 900);
+    watch(9, ing_prof_addr(0, 0), 16, 40);
+    watch(10, ing_prof_addr(0, 3), 5, 4);
+    watch(11, ing_prof_addr(1, 0), 8, 0);
+    watch(12, egr_prof_addr(0, 0), 16, 30);
+    watch(13, egr_prof_addr(0, 2), 90, 150);
+    watch(14, profile_index_addr(ING, 5), 1, 2);
+    watch(15, profile_index_addr(EGR, 5), 1, 0);
+    expect_watched("configured");
+
+    traffic_defaults();
+    gen_deq_percent = 60;
+    traffic_stop = 0;
+    fork
+      // Traffic, with the buffer emptied after each core reset as the buffer manager would
+      begin
+        longint id;
+        bit core_reset_seen;
+        core_reset_seen = 0;
+        while (!traffic_stop) begin
+          traffic_cycle(1, id);
+          if (rst_core_n === 1'b0) core_reset_seen = 1;
+          else if (core_reset_seen) begin
+            flush_buffer();
+            core_reset_seen = 0;
+          end
+        end
+      end
+
+      begin
+        repeat (100) @(negedge clk_csr);
+        admits_before = ing_admits;
+
+        $display("PHASE register port reset with a read outstanding");
+        answered = 0;
+        for (int lead = 0; lead <= 3; lead++) begin
+          for (int pass = 0; pass < 2; pass++) begin
+            index = (lead == 0 && pass == 0) ? 0 : targets[(2 * lead + pass) % 10];
+            port_reset_access(0, watch_address[index], 0, lead, 3 + pass, 0, acknowledged, ack_step, value);
+            if (lead <= 1) check(!acknowledged, $sformatf("read cut off by a reset %0d cycles after the request", lead));
+            if (lead == 3) check(acknowledged, "read acknowledged before the reset took hold");
+            if (lead == 2 && acknowledged) answered = answered + 1;
+            if (acknowledged)
+              check(value == watch_value[index], $sformatf("acknowledged read of %h returns %h, expected %h",
+                                                           watch_address[index], value, watch_value[index]));
+            expect_around(index, $sformatf("read cut %0d cycles after the request", lead));
+          end
+        end
+        $display("  reads with the reset pin two cycles behind that were acknowledged: %0d of 2", answered);
+
+        $display("PHASE register port reset with a write outstanding");
+        landed = 0;
+        answered = 0;
+        for (int lead = -1; lead <= 3; lead++) begin
+          for (int pass = 0; pass < 2; pass++) begin
+            index = targets[(2 * (lead + 1) + pass) % 10];
+            old_value = watch_value[index];
+            new_value = watch_next(index);
+            port_reset_access(1, watch_address[index], new_value, lead, 3 + 2 * pass, 0, acknowledged, ack_step, value);
+            if (lead <= 1) check(!acknowledged, $sformatf("write cut off by a reset %0d cycles after the request", lead));
+            if (lead == 3) check(acknowledged, "write acknowledged before the reset took hold");
+            if (lead == 2 && acknowledged) answered = answered + 1;
+            csr_read(watch_address[index], value);
+            if (lead >= 0) begin
+              check(value == new_value, $sformatf("write cut %0d cycles after the request: %h reads %h, expected the new %h",
+                                                  lead, watch_address[index], value, new_value));
+            end else begin
+              check(value == old_value || value == new_value,
+                    $sformatf("write with the reset pin ahead: %h reads %h, neither the old %h nor the new %h",
+                              watch_address[index], value, old_value, new_value));
+              if (value == new_value) landed = landed + 1;
+            end
+            if (value == new_value) watch_value[index] = new_value;
+            expect_around(index, $sformatf("write cut %0d cycles after the request", lead));
+          end
+        end
+        $display("  writes with the reset pin one cycle ahead that landed: %0d of 2", landed);
+        $display("  writes with the reset pin two cycles behind that were acknowledged: %0d of 2", answered);
+        expect_watched("after the cut writes");
+
+        $display("PHASE request raised in the register port reset");
+        index = targets[0];
+        port_reset_access(1, watch_address[index], watch_next(index), -2, 3, 0, acknowledged, ack_step, value);
+        check(!acknowledged, "abandoned request raised in the reset is not acknowledged");
+        expect_around(index, "abandoned write raised in the reset is ignored");
+        new_value = watch_next(index);
+        port_reset_access(1, watch_address[index], new_value, -2, 3, 1, acknowledged, ack_step, value);
+        check(ack_step >= 6, $sformatf("held write raised in the reset acknowledged after it, step %0d", ack_step));
+        watch_value[index] = new_value;
+        expect_around(index, "held write raised in the reset is performed after it");
+
+        $display("PHASE request held across the register port reset");
+        for (int lead = 0; lead <= 1; lead++) begin
+          index = targets[3 + lead];
+          port_reset_access(0, watch_address[index], 0, lead, 4, 1, acknowledged, ack_step, value);
+          check(ack_step >= lead + 9, $sformatf("held read acknowledged only after the reset, step %0d", ack_step));
+          check(value == watch_value[index], $sformatf("held read of %h returns %h, expected %h",
+                                                       watch_address[index], value, watch_value[index]));
+          index = targets[5 + lead];
+          new_value = watch_next(index);
+          port_reset_access(1, watch_address[index], new_value, lead, 4, 1, acknowledged, ack_step, value);
+          check(ack_step >= lead + 9, $sformatf("held write acknowledged only after the reset, step %0d", ack_step));
+          watch_value[index] = new_value;
+          expect_around(index, $sformatf("held write with the reset %0d cycles after the request", lead));
+        end
+        // The model raises csr_ack when an acknowledge returns just after a short port reset, and it clears its
+        // read data in a core reset. The port pins are therefore checked by the bench alone in these cases, up to
+        // the next completed read.
+        $display("PHASE short register port resets with the acknowledge still returning");
+        for (int length = 1; length <= 2; length++) begin
+          for (int lead = 0; lead <= 1; lead++) begin
+            index = targets[2 * length + lead];
+            port_compare_on = 0;
+            port_reset_access(0, watch_address[index], 0, lead, length, 0, acknowledged, ack_step, value);
+            check(!acknowledged, $sformatf("read cut by a reset of %0d cycles is not acknowledged", length));
+            csr_expect(watch_address[index], watch_value[index], "read after a short register port reset");
+            port_compare_on = 1;
+            new_value = watch_next(index);
+            port_compare_on = 0;
+            port_reset_access(1, watch_address[index], new_value, lead, length, 1, acknowledged, ack_step, value);
+            check(ack_step >= lead + length + 5, $sformatf("held write acknowledged only after a reset of %0d cycles, step %0d", length, ack_step));
+            watch_value[index] = new_value;
+            csr_expect(watch_address[index], watch_value[index], "held write across a short register port reset");
+            port_compare_on = 1;
+            expect_around(index, "short register port reset");
+          end
+        end
+        check(ing_admits > admits_before, "decisions continued through the register port resets");
+        expect_watched("after the register port resets");
+
+        $display("PHASE core reset with an access outstanding");
+        early_reads = 0;
+        early_writes = 0;
+        foreach (offsets[i]) begin
+          for (int write = 0; write <= 1; write++) begin
+            index = targets[(2 * i + write) % 10];
+            old_value = watch_first[index];
+            new_value = watch_second[index];
+            csr_write(watch_address[index], old_value);
+            port_compare_on = write;
+            core_reset_access(1'(write), watch_address[index], new_value, offsets[i], early, value);
+            for (int j = 0; j < WATCHED; j++) watch_value[j] = reset_value(watch_address[j]);
+            if (write == 0) begin
+              if (early) early_reads = early_reads + 1;
+              check(value == (early ? old_value : watch_value[index]),
+                    $sformatf("read with the core reset %0d cycles after the request returns %h", offsets[i], value));
+            end else begin
+              if (early) early_writes = early_writes + 1;
+              if (!early) watch_value[index] = new_value;
+            end
+            kind = write ? "write" : "read";
+            timing = early ? "early" : "late";
+            $display("  %0s with the core reset %0d cycles after the request: %0s acknowledge", kind, offsets[i], timing);
+            csr_expect(watch_address[index], watch_value[index], "first access after the core reset");
+            port_compare_on = 1;
+            expect_around(index, $sformatf("%0s with the core reset %0d cycles after the request, %0s acknowledge",
+                                           kind, offsets[i], timing));
+          end
+        end
+        $display("  early acknowledges in the core reset: %0d reads and %0d writes of 6 each", early_reads, early_writes);
+        expect_watched("after the core resets");
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    drain(8000);
+    expect_empty("after the resets");
+    csr_expect(ADDR_STATUS, 0, "no clamp or parity event through the resets");
+  endtask
+
   // Registers test
 
   function automatic logic [31:0] reset_value(input logic [11:0] address);
@@ -2603,6 +2966,7 @@ module afc_tb;
     mismatches = 0;
     max_mismatches = 1;
     compare_on = 0;
+    port_compare_on = 1;
     traffic_stop = 0;
     buffered = 0;
     deq_pointer = 0;
@@ -2649,6 +3013,7 @@ module afc_tb;
       "pools": test_pools();
       "core_reset": test_core_reset();
       "csr_reset": test_csr_reset();
+      "csr_reset_access": test_csr_reset_access();
       "registers": test_registers();
       "register_traffic": test_register_traffic();
       "parity": test_parity();
