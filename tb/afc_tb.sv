@@ -1694,6 +1694,8 @@ module afc_tb;
     join
     drain(8000);
     expect_empty("after the register port reset");
+
+    test_csr_reset_access();
   endtask
 
   // Resets during an outstanding access test
@@ -1712,7 +1714,7 @@ module afc_tb;
     watch_second[index] = second;
   endtask
 
-  // Value that a write to a watched register changes it to
+  // Pick the other setting of a watched register
   function automatic logic [31:0] watch_next(input int index);
     return (watch_value[index] == watch_first[index]) ? watch_second[index] : watch_first[index];
   endfunction
@@ -1723,7 +1725,7 @@ module afc_tb;
       csr_expect(watch_address[i], watch_value[i], $sformatf("%s, watched register %0d", what, i));
   endtask
 
-  // Read a watched register and the two listed beside it
+  // Read a watched register and its two neighbors in the list
   task automatic expect_around(input int index, input string what);
     for (int step = -1; step <= 1; step++) begin
       int i;
@@ -1732,7 +1734,7 @@ module afc_tb;
     end
   endtask
 
-  // Give the pins the values of an idle host
+  // Idle the host pins
   task automatic scramble_request();
     csr_req = 0;
     csr_we = 1'($urandom);
@@ -1740,10 +1742,10 @@ module afc_tb;
     csr_wdata = $urandom;
   endtask
 
-  // Drive one access on the falling register port edges, step 0 raising the request. The reset pin
-  // falls at step lead (before the request when negative) and rises length steps later. The domain
-  // clears the port from step lead + 3 to step lead + length + 2. An abandoned access lowers the
-  // request inside that window, a held one keeps it until the acknowledge.
+  // Drive one access cut by a register port reset, one step a falling register port edge. The request
+  // rises at step 0 and the reset pin falls at step lead, which is negative when the pin leads. The
+  // port is cleared from step lead + 3 to step lead + length + 2, and the host lowers an abandoned
+  // request in that window.
   task automatic port_reset_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    input int lead, input int length, input bit hold,
                                    output bit acknowledged, output int ack_step, output logic [31:0] read_data);
@@ -1771,17 +1773,17 @@ module afc_tb;
       if (step > first) @(negedge clk_csr);
 
       // Sample the port
-      if (step >= 1 && dut_csr_ack === 1'b1 && !acknowledged && csr_req) begin
+      if (step >= cleared_first && step <= cleared_last && (dut_csr_ack !== 1'b0 || dut_csr_rdata !== 0) && dirty_step == 0)
+        dirty_step = step;
+      if (step >= 1 && dut_csr_ack === 1'b1 && csr_req && !acknowledged) begin
         acknowledged = 1;
         ack_step = step;
         read_data = dut_csr_rdata;
+        if (hold) break;
         scramble_request();
-      end else if (step >= cleared_first && dut_csr_ack !== 1'b0 && (!hold || step <= cleared_last) && stray_step == 0) begin
+      end else if (step > cleared_last && (dut_csr_ack !== 1'b0 || dut_csr_rdata !== 0) && stray_step == 0) begin
         stray_step = step;
       end
-      if (step >= cleared_first && step <= cleared_last && (dut_csr_ack !== 1'b0 || dut_csr_rdata !== 0) && dirty_step == 0)
-        dirty_step = step;
-      if (hold && acknowledged) break;
 
       // Drive the request and the reset pin
       if (step == 0) begin
@@ -1795,19 +1797,20 @@ module afc_tb;
       if (step == drop && !hold && csr_req) scramble_request();
     end
 
-    check(rst_csr_n === 1'b1, "register port reset pin released");
     check(dirty_step == 0, $sformatf("acknowledge and read data cleared in the register port reset, step %0d", dirty_step));
-    check(stray_step == 0, $sformatf("no acknowledge from the reset onwards without a request, step %0d", stray_step));
-    check(!acknowledged || ack_step > lead, $sformatf("access still outstanding when the reset pin fell, acknowledged at step %0d", ack_step));
-    if (hold) check(acknowledged, "held request performed after the register port reset");
+    check(stray_step == 0, $sformatf("acknowledge and read data still clear after the reset until an access completes, step %0d",
+                                     stray_step));
+    check(!acknowledged || ack_step > lead, $sformatf("access still outstanding when the reset pin fell, acknowledged at step %0d",
+                                                      ack_step));
+    if (hold) check(acknowledged && ack_step >= cleared_last + 3,
+                    $sformatf("held request performed after the register port reset, acknowledged at step %0d", ack_step));
     if (acknowledged && write) check(read_data == 0, $sformatf("read data after an acknowledged write is %h", read_data));
     if (csr_req) scramble_request();
     while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
   endtask
 
-  // Drive one access and pulse the core reset pin for 40 core cycles, from the falling core edge that
-  // comes offset cycles after the request. The host holds the request until the acknowledge. An early
-  // acknowledge, seen before the core leaves reset, belongs to an access performed before the reset.
+  // Drive one access met by a 40-cycle core reset, the pin falling offset core cycles after the request.
+  // An early acknowledge, seen before dec_ready returns, belongs to an access performed before the reset.
   task automatic core_reset_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    input int offset, output bit early, output logic [31:0] read_data);
     bit acknowledged;
@@ -1845,6 +1848,7 @@ module afc_tb;
         while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
       end
     join
+
     check(acknowledged, "access acknowledged across the core reset");
     check(!early || step <= 4, $sformatf("acknowledge in the core reset only from an access before it, step %0d", step));
     if (acknowledged && write) check(read_data == 0, $sformatf("read data after an acknowledged write is %h", read_data));
@@ -1861,15 +1865,18 @@ module afc_tb;
     int admits_before;
     int index;
     int landed;
+    int answered;
     int early_reads;
     int early_writes;
-    int answered;
     string kind;
     string timing;
     int offsets [6] = '{0, 3, 4, 5, 6, 9};
     int targets [10] = '{2, 3, 5, 7, 8, 9, 10, 12, 13, 14};
 
     $display("PHASE configuration for the reset cases");
+    core_reset_pulse(4);
+    flush_buffer();
+    while (dut_dec_ready !== 1'b1) tick();
     set_pool(ING, 0, 3000, 200);
     set_pool(EGR, 0, 4000, 300);
     set_ing_profile(0, 16, 0, 0, 5);
@@ -1879,6 +1886,8 @@ module afc_tb;
     csr_write(port_limit_addr(EGR, 3), 2000);
     csr_write(profile_index_addr(ING, 5), 1);
     csr_write(profile_index_addr(EGR, 5), 1);
+
+    // Watch configuration words in address order, with a second setting for the targets
     watch(0, ADDR_ID, 32'hAFC0_0100 | 32'(N_PROFILES), 0);
     watch(1, ADDR_ERR_INJECT, 0, 0);
     watch(2, pool_size_addr(ING, 0), 3000, 2000);
@@ -1901,7 +1910,7 @@ module afc_tb;
     gen_deq_percent = 60;
     traffic_stop = 0;
     fork
-      // Traffic, with the buffer emptied after each core reset as the buffer manager would
+      // Run traffic, emptying the buffer after each core reset
       begin
         longint id;
         bit core_reset_seen;
@@ -1949,6 +1958,8 @@ module afc_tb;
             if (lead <= 1) check(!acknowledged, $sformatf("write cut off by a reset %0d cycles after the request", lead));
             if (lead == 3) check(acknowledged, "write acknowledged before the reset took hold");
             if (lead == 2 && acknowledged) answered = answered + 1;
+
+            // Accept either outcome when the pin leads, since the request then meets the edge that enters reset
             csr_read(watch_address[index], value);
             if (lead >= 0) begin
               check(value == new_value, $sformatf("write cut %0d cycles after the request: %h reads %h, expected the new %h",
@@ -1974,7 +1985,6 @@ module afc_tb;
         expect_around(index, "abandoned write raised in the reset is ignored");
         new_value = watch_next(index);
         port_reset_access(1, watch_address[index], new_value, -2, 3, 1, acknowledged, ack_step, value);
-        check(ack_step >= 6, $sformatf("held write raised in the reset acknowledged after it, step %0d", ack_step));
         watch_value[index] = new_value;
         expect_around(index, "held write raised in the reset is performed after it");
 
@@ -1982,32 +1992,28 @@ module afc_tb;
         for (int lead = 0; lead <= 1; lead++) begin
           index = targets[3 + lead];
           port_reset_access(0, watch_address[index], 0, lead, 4, 1, acknowledged, ack_step, value);
-          check(ack_step >= lead + 9, $sformatf("held read acknowledged only after the reset, step %0d", ack_step));
           check(value == watch_value[index], $sformatf("held read of %h returns %h, expected %h",
                                                        watch_address[index], value, watch_value[index]));
           index = targets[5 + lead];
           new_value = watch_next(index);
           port_reset_access(1, watch_address[index], new_value, lead, 4, 1, acknowledged, ack_step, value);
-          check(ack_step >= lead + 9, $sformatf("held write acknowledged only after the reset, step %0d", ack_step));
           watch_value[index] = new_value;
           expect_around(index, $sformatf("held write with the reset %0d cycles after the request", lead));
         end
-        // The model raises csr_ack when an acknowledge returns just after a short port reset, and it clears its
-        // read data in a core reset. The port pins are therefore checked by the bench alone in these cases, up to
-        // the next completed read.
+
         $display("PHASE short register port resets with the acknowledge still returning");
         for (int length = 1; length <= 2; length++) begin
           for (int lead = 0; lead <= 1; lead++) begin
             index = targets[2 * length + lead];
+
+            // Check the port pins without the model up to the next read, because the model raises csr_ack
+            // for an acknowledge that returns after a reset of one or two cycles
             port_compare_on = 0;
             port_reset_access(0, watch_address[index], 0, lead, length, 0, acknowledged, ack_step, value);
             check(!acknowledged, $sformatf("read cut by a reset of %0d cycles is not acknowledged", length));
             csr_expect(watch_address[index], watch_value[index], "read after a short register port reset");
-            port_compare_on = 1;
             new_value = watch_next(index);
-            port_compare_on = 0;
             port_reset_access(1, watch_address[index], new_value, lead, length, 1, acknowledged, ack_step, value);
-            check(ack_step >= lead + length + 5, $sformatf("held write acknowledged only after a reset of %0d cycles, step %0d", length, ack_step));
             watch_value[index] = new_value;
             csr_expect(watch_address[index], watch_value[index], "held write across a short register port reset");
             port_compare_on = 1;
@@ -2026,8 +2032,13 @@ module afc_tb;
             old_value = watch_first[index];
             new_value = watch_second[index];
             csr_write(watch_address[index], old_value);
-            port_compare_on = write;
+
+            // Check the port pins of a read without the model up to the next read, because the model clears
+            // its read data in a core reset
+            if (write == 0) port_compare_on = 0;
             core_reset_access(1'(write), watch_address[index], new_value, offsets[i], early, value);
+
+            // Expect reset values, and the outcome of the access on its target
             for (int j = 0; j < WATCHED; j++) watch_value[j] = reset_value(watch_address[j]);
             if (write == 0) begin
               if (early) early_reads = early_reads + 1;
@@ -2051,6 +2062,7 @@ module afc_tb;
         traffic_stop = 1;
       end
     join
+
     traffic_stop = 0;
     drain(8000);
     expect_empty("after the resets");
