@@ -36,7 +36,7 @@ GLOBAL_PLACE_STAMP := $(BUILD)/stamps/global_place-$(call digest,$(SCAN_STAMP),$
 PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(SCAN_STAMP),$(PLACE_INPUTS))
 
-CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl
+CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl flow/scan_restitch.tcl
 CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
 
 ROUTE_GLOBAL_INPUTS = flow/common.tcl flow/corners.tcl flow/route_global.tcl
@@ -190,7 +190,7 @@ signoff: $(VIEWS_STAMP)
 	DATABASE=$(FINAL)/afc_engine.odb $(OPENROAD) scripts/check_south_pins.tcl
 	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/four_state.sh
-	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains_cts.txt \
 	    --work build/ownchecks/scan_final
 	signoff run signoff/afc_engine.toml
 

@@ -194,3 +194,15 @@ Layout review
      - The macros stand in one row of four facing pairs with 24 um
        channels, so the blocked band is one macro tall.
      - Trial global route of place-8 (no overflow)
+   * - L2
+     - The clock tree and global stages repaired hold to 15 ps beyond the
+       constraints' 8 ps of uncertainty. With scan chains ordered by location
+       only, 12,961 of 15,853 scan hops ran between flops on different clock
+       nets, and the repairs added 14,268 hold buffers, of which 10,179 drive
+       a scan-in pin and 3,222 another hold buffer. They filled the rows of the ingress drop counters to 90 to 101%,
+       where detailed routing still left 780 markers after 14 rounds.
+     - serious
+     - Each chain is ordered by clock leaf after the tree, and the hold margin
+       is 5 ps in the tree and global stages and 3 ps in the ECO.
+     - Clock tree stage of cts-5 (hold buffers and hops between clock nets
+       in its report)

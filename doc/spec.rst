@@ -305,8 +305,12 @@ Each crossing is bounded to one core period.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clock ports run at 100 MHz. Scan is full, with 16
-chains on ``clk_core`` and one on ``clk_csr``. The kit's scan flip-flops
-have only an inverted output, so the chains invert. While ``scan_mode`` is 1
+chains on ``clk_core`` and one on ``clk_csr``. The chains are stitched by
+location after placement and ordered by clock leaf after the clock tree, so
+that consecutive flip-flops share a leaf where one lies near. The final
+order of every chain is written to ``scan_chains_cts.txt`` in the build's
+reports. The kit's scan flip-flops have only an inverted output, so the
+chains invert. While ``scan_mode`` is 1
 the macros' read and write enables are held off. Clock gates (``ICGx2`` in
 RVT) sit on the profile, statistics, congestion-point and paused-state
 registers, with their test enable on ``scan_en``.

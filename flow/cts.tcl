@@ -114,6 +114,9 @@ estimate_parasitics -placement
 set split [split_clock_nets 50]
 puts "cts: [llength $split] clock leaf nets split for slew"
 detailed_placement
+
+# Order the scan chains by clock leaf
+source flow/scan_restitch.tcl
 write_db $results/4_1_tree.odb
 
 # Time the tree with port budgets against the mean arrival
@@ -128,7 +131,9 @@ report_clocks $report
 # Repair setup, then hold at the slow and fast corners together
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+# The constraints carry 8 ps of hold uncertainty already. A further 15 ps of margin here took about 14,000
+# buffers, mostly on scan hops between gated leaves, which crowded the drop counters beyond what routing cleared.
+repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose

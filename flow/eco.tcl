@@ -110,7 +110,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wiring stays valid, and placed again afterwards.

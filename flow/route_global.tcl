@@ -49,7 +49,7 @@ report_line $report "global route, before repair:"
 report_corners $report
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 
 # Legalize the repairs and reroute the nets they touched
 # The incremental route takes 50 rounds of congestion repair unless told otherwise, and stops with an error on

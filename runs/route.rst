@@ -162,3 +162,51 @@ at SS, -1.1 ps hold at FF), clocks (93.0 ps clock slew at TT against 60),
 electrical and record::
 
     SIGNOFF FAIL afc_engine (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics; open: routing, drc, lvs, slack, clocks, electrical, record
+
+route-7: full detailed route of route-5's global database
+---------------------------------------------------------
+
+route-7 ran ``make route`` (40 rounds at most, 12 threads) on the global
+database of route-5, the same input as route-6. Rounds 0 and 1 gave the
+same markers as route-6, so the route repeats across thread counts. The
+markers then fell steadily while the rounds grew slower again:
+
+=====  =======  =======
+Round  Markers  Minutes
+=====  =======  =======
+0      70,892   24.6
+1      28,845   27.5
+2      29,500   25.9
+3      7,211    16.3
+4      4,303    7.1
+5      3,431    4.2
+8      2,468    4.8
+10     1,529    10.3
+12     904      11.8
+13     780      17.6
+=====  =======  =======
+
+After round 10, 1,233 of the 1,529 markers lay in one spot of 20 x 20 um
+in the ingress drop counters (x 20 to 40 um, y 50 to 70 um) and 192 at the
+egress drop counters (x 140 to 160 um, y 80 to 100 um). At 12 to 18
+minutes a round, the 26 rounds left would have run past the session, and
+the database is written only at the end, so the run was stopped in round 14.
+
+The spot is a pile of buffers. Its 15 x 20 um core holds 585 buffers
+among about 1,000 cells, 301 of them hold buffers, and the rows there
+reach 90 to 101% of their area in 5 um bins. The whole design carries
+14,268 hold buffers from the clock-tree stage and the global stage. Of
+these, 10,179 drive a scan-in pin and 3,222 drive another hold buffer.
+Timed at FF on the tree of cts-4 before repair, the 12,961 scan hops between
+flops on different clock nets have a median hold slack of 9.0 ps, and
+2,038 of them are negative. The 2,892 hops between flops on one clock net
+all have 12.8 ps or more. The repairs held hold to a margin of 15 ps on
+top of the 8 ps of uncertainty in the constraints, so most hops between
+clock nets took a buffer or more.
+
+The clock tree stage now orders each chain by clock leaf before repair
+(``scan_restitch.tcl``). On cts-4's tree, this cuts the hops between clock
+nets from 12,959 to 6,676, for 55 mm of chain wire against 25.6 mm. Many
+drop-counter leaves hold only a few flops of a chain, which bounds the
+gain. The hold margin of the tree and global stages falls from 15 to 5 ps,
+and the ECO's from 10 to 3 ps (cts-5).
