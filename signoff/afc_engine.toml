@@ -30,7 +30,7 @@ model = ["model/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin after synthesis and stitches 17 chains after placement, so scan_in and scan_out are rewired in the layout only"
+reason = "the flow swaps every flop for its scan twin after synthesis, stitches 17 chains after placement and orders them by clock leaf after the clock tree, so scan_in and scan_out are rewired in the layout only"
 
 # Port drivers and loads, as the SDC sets them
 [[timing.port]]
