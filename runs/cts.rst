@@ -131,7 +131,40 @@ the north edge, but the port registers stay well inside the sign-off bound::
     standard cells: 94424, cell area: 14868.0 um2, utilization with taps and macros: 63.7%
 
 Before repair, setup missed by 258.8 ps at SS. Repair brought it to
--3.1 ps with 932 resized cells. Hold repair again stopped with RSZ-0064
-after 1,524 buffers, at -16.5 ps at FF. The worst clock slew at SS rose to
+-3.1 ps with 932 resized cells. Hold repair again stopped with RSZ-0064,
+at -16.5 ps at FF. The database holds 10,841 hold buffers (an earlier
+version of this record gave 1,524, the count of one line of the log). The worst clock slew at SS rose to
 65.6 ps against the 60 ps that sign-off allows at the typical corner, which
 the stage does not report.
+
+Scan chains by clock leaf
+-------------------------
+
+cts-5 ran the clock tree stage of 98c2c1e on place-8. The tree is the same
+as cts-4's up to the split leaf nets. The chains are then ordered by clock
+leaf (``scan_restitch.tcl``), and hold is repaired to 5 ps beyond the
+constraints instead of 15 (route-7 in ``route.rst`` gives the cause)::
+
+    scan flops reordered: 15873 in 17 chains, buffers removed: 0
+    hops between clock nets: 12959 before, 6676 after
+    chain wire between flops: 25582 um before, 54942 um after
+    after repair:
+    slow     setup WNS    -4.4 ps, TNS      -8.2 ps, hold WNS    9.9 ps
+    fast     setup WNS   264.3 ps, TNS       0.0 ps, hold WNS    1.9 ps
+    standard cells: 86886, cell area: 14319.4 um2, utilization with taps and macros: 61.6%
+
+=====================  ===========  ===========
+Figure                 cts-4        cts-5
+=====================  ===========  ===========
+hold buffers           10,841       3,291
+standard cells         94,424       86,886
+cell area (um2)        14,868       14,319
+utilization            63.7%        61.6%
+setup at SS            -3.1 ps      -4.4 ps
+hold at FF             -16.5 ps     +1.9 ps
+worst clock slew (SS)  65.6 ps      65.6 ps
+=====================  ===========  ===========
+
+Hold repair now ends without RSZ-0064 and meets hold at both corners. A
+scan shift through all 17 chains of the reordered tree database (before
+repair) passed, with the new order from ``scan_chains_cts.txt``.

@@ -147,6 +147,50 @@ Cells are standard cells without taps and fill.
      - -16.5 (FF)
      - not run
      - not run
+   * - route-5
+     - cts-4, routing stage of 4e470d1
+     - global route, repaired; detailed route stopped in round 1
+     - 75,663
+     - 97,906
+     - not reported
+     - -16.8 (global route)
+     - -114
+     - +0.4 (FF, global route)
+     - 334
+     - 70,892 router markers after round 0
+   * - route-6
+     - route-5's global database, ba6c715
+     - finish after two detailed rounds
+     - 75,663
+     - 97,906
+     - 15,133
+     - -112.6 (extracted)
+     - -67,127
+     - -1.1 (FF, extracted)
+     - 334
+     - 28,845 router markers
+   * - route-7
+     - route-5's global database, 9b7efac
+     - detailed route, stopped in round 14
+     - 75,663
+     - 97,906
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - 334
+     - 780 router markers after round 13
+   * - cts-5
+     - place-8, clock tree stage of 98c2c1e
+     - clock tree, chains by clock leaf, repaired
+     - 75,663
+     - 86,886
+     - 14,319
+     - -4.4
+     - -8
+     - +1.9 (FF)
+     - not run
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
@@ -163,5 +207,7 @@ Records
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
   place-7).
 * ``cts.rst``: the clock tree on place-5, stopped during repair (cts-1),
-  and on place-7 (cts-2 and cts-3).
-* ``route.rst``: routing of cts-3 (route-1 to route-4).
+  on place-7 (cts-2 and cts-3) and on place-8 (cts-4, and cts-5 with the
+  chains ordered by clock leaf).
+* ``route.rst``: routing of cts-3 (route-1 to route-4), of cts-4 (route-5
+  to route-7) and of cts-5 (route-8).
