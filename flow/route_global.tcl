@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 set report [open $reports/5_route.rpt w]
 
 # Count the markers of a router's report
+# The incremental route writes no report even when it warns of congestion (GRT-0115), so a missing file is no zero.
 proc count_markers {path} {
     if {![file exists $path]} {
-        return 0
+        return "not reported, no file written"
     }
     set handle [open $path]
     set markers [regexp -all -line {^violation type} [read $handle]]
