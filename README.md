@@ -22,29 +22,33 @@ testbench, the constraints and every layout stage are complete at full
 size, and the RTL is frozen.
 
 The plan's floorplan, two 2 x 2 clusters of register files, could not be
-routed on M1 to M7: the clusters block M1 to M4 over four columns in the
-upper half of the core, M6 is then the only horizontal layer there, and
-detailed routing of that design (route-4) ended its first round with
-93,618 markers (`runs/route.rst`). The register files now stand in one row
-of four facing pairs along the north edge (place-8), whose trial global
-route has no overflow (`runs/place.rst`), and the clock tree (cts-4) and
-global routing with repair (route-5, 334 overflows) ran on it. A full
-detailed route takes more rounds than the session had, so route-6 took
-that global database through two detailed rounds (28,845 markers left),
-the finish stage and the GDS, to shake out the later stages and the
-sign-off run. Its routing, DRC, LVS and timing figures stand for a route
-that is not finished.
+routed on M1 to M7 (route-4, `runs/route.rst`). The register files now
+stand in one row of four facing pairs along the north edge (place-8).
+A full detailed route of that layout (route-7) fell from 70,892 markers to
+780 in 14 rounds, but the rounds slowed to 18 minutes on one spot in the
+ingress drop counters, and the run was stopped. The spot was a pile of hold
+buffers: the repairs had added 14,268, most on scan hops between flops on
+different clock nets, to a margin of 15 ps beyond the constraints. The
+chains are now ordered by clock leaf after the tree and hold is repaired
+to 5 ps (review entry L2). The clock tree of that flow (cts-5) holds 3,291
+hold buffers against 10,841, with 86,886 cells against 94,424, and meets
+hold at both corners. Its global route (route-8) and detailed route were
+running when these figures were written, so no routed database of the
+current flow exists yet, and the finish, ECO and whole sign-off stages have
+not run on it. The last whole sign-off run was on route-6, a two-round
+trial route of the earlier flow, and its routing, DRC, LVS and timing
+figures stand for a route that is not finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage` and `--only mutants`, 1acc437 |
-| Setup at SS with OCV | no negative slack | -16.8 ps at global route after repair (route-5) | runs/route.rst |
-| Hold at SS and FF | no negative slack | +25.5 ps at SS and +0.4 ps at FF at global route after repair (route-5) | runs/route.rst |
-| Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-4); typical not measured | runs/cts.rst |
-| Port registers | within 30 ps of the mean arrival | +14.2 ps at SS, +9.9 ps at FF (cts-4) | runs/cts.rst |
-| Routing | no overflow, no marker | 334 overflows at global route (route-5); 28,845 markers after two detailed rounds (route-6); route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` at 0764f41 (with the register port reset during an access); 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | -20.8 ps at global route after repair (route-8); -112.6 ps extracted on route-6's two-round route | runs/route.rst |
+| Hold at SS and FF | no negative slack | +1.9 ps at FF after the tree (cts-5); -13.2 ps at FF at global route after repair (route-8), where repair stopped with RSZ-0064 | runs/cts.rst, runs/route.rst |
+| Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-5); 93.0 ps at TT on route-6's two-round route | runs/cts.rst, runs/route.rst |
+| Port registers | within 30 ps of the mean arrival | +14.1 ps at SS, +9.7 ps at FF (cts-5) | runs/cts.rst |
+| Routing | no overflow, no marker | 514 overflows at global route (route-8, first pass); 780 markers after 14 detailed rounds of route-5's database (route-7, stopped); route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
 | Layout and logic checks of the final database | pass | placement, macros, grid, antenna, size, structure, equiv, rtl, crossings, gatesim, corners and parasitics pass on route-6's database | `signoff run` whole and `--only` runs on route-6, started at 96784bd |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
@@ -53,18 +57,21 @@ that is not finished.
 | Power | reported | 67.8 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | `signoff --only power,ir` on route-6 |
 | Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-8 |
 | South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-8 |
-| Scan shift | every chain flushes | 17 chains pass (16 of 986 or 987 flops, one of 83), `scan_en` settled before every edge | `make check-scan` on place-7, 2c7aafa |
+| Scan shift | every chain flushes | 17 chains pass on the tree of cts-4 ordered by clock leaf, and on the globally placed database of CI, `scan_en` settled before every edge | `scripts/scan_shift.py` at 98c2c1e; runs/cts.rst, runs/place.rst |
 | Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
 | Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-8 |
-| Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, at `N_PROFILES` = 4 | place-8 |
+| Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, 86,886 after the tree (cts-5), at `N_PROFILES` = 4 | place-8, cts-5 |
 
-place-8 was built by `make place` at commit 6be1ae7 (the floorplan of this
-README's commit; synthesis reused from place-7). cts-4 ran the clock tree
-stage of ca3ae55 on it, and route-5 the routing stage of 4e470d1, both
-unchanged since. route-6 ran `make finish DETAIL_ROUTE_ROUNDS=1` at ba6c715
-on route-5's global database, and the sign-off figures on it come from
-`signoff run` started at 96784bd. cts-3 and route-4 ran the same stages on place-7, the
-plan's floorplan. Earlier runs are in `runs/runs.rst`.
+place-8 was built by `make place` at commit 6be1ae7 (synthesis reused from
+place-7), and `make place` of 64e0fea gives the same database. cts-4 ran
+the clock tree stage of ca3ae55 on it and route-5 the routing stage of
+4e470d1. route-6 ran `make finish DETAIL_ROUTE_ROUNDS=1` at ba6c715 on
+route-5's global database, and the sign-off figures on it come from
+`signoff run` started at 96784bd. route-7 ran `make route` at 9b7efac on
+the same global database. cts-5 ran the clock tree stage of 98c2c1e on
+place-8, and route-8 the routing stages of 98c2c1e on cts-5. cts-3 and
+route-4 ran on place-7, the plan's floorplan. Earlier runs are in
+`runs/runs.rst`.
 
 ## RTL freeze
 
@@ -80,18 +87,23 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- The one-row floorplan has not had a full detailed route. Two rounds
-  left 28,845 markers, half of them in the south-west of the core where the
-  register port and the profiles sit, and the second round halved the
-  first's. Routing, DRC, LVS, slack, clock slew and IR drop therefore stay
-  open, and the ECO stage has not run.
+- No routed database of the current flow exists. route-8 (global and
+  detailed routing of cts-5) was running when this README was written.
+  Routing, DRC, LVS, slack, clock slew, electrical and IR drop therefore
+  stay open, and the ECO stage has not run on a finished route. The global
+  route of route-8 left 514 overflows in its first pass, most at the
+  egress register files' channel (x 140 to 160 um, y 80 to 120 um) on M4
+  and M6, against 334 for route-5.
+- Ordering the chains by clock leaf doubled the chain wire between flops
+  (55 mm against 25.6 mm), because many drop-counter leaves hold only a few
+  flops of a chain.
 - The size is about 58% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
   counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
-- Hold repair in the clock tree stage stops early (RSZ-0064) and leaves the
-  descriptor input registers about 26 ps short at FF. A second repair in a
-  session of its own closes them (`runs/cts.rst`), as the routing stage's
-  repair did in route-4.
+- Hold repair after global routing stops with RSZ-0064 (route-8): it
+  found 617 endpoints short at FF, inserted one buffer and left -13.2 ps,
+  while the same database meets hold at FF with placement parasitics (+4.7
+  ps). The ECO repairs hold again with extracted parasitics.
 - The split of the drop-counter increment (ffec50e) is proved equal to the
   unit before it at the ports and in every register that can be read, from
   the first reset on (`formal/stats_split/run.sh`, four bounded induction
@@ -99,8 +111,18 @@ Every open item is listed in `signoff/pending`. The main ones:
   differ between the two units and are never read. The proof covers
   `afc_stats` alone and treats each clock gate as a register enable, which
   holds while `scan_en` changes only with the clocks stopped.
-- The bench does not reach drop-counter saturation, `N_PROFILES` other than
-  the built value, or a register-port reset during an outstanding access.
+- The bench does not reach drop-counter saturation or `N_PROFILES` other
+  than the built value. The csr_reset run resets the register port and the
+  core while an access is outstanding. There the reference model raises
+  `csr_ack` with data after a one-cycle port reset without a request, and
+  returns 0 for a read acknowledged early in a core reset, where the
+  engine keeps the register's value. The bench stops comparing `csr_ack`
+  and `csr_rdata` with the model in those cases until the next completed
+  read, and checks them itself.
+- The specification does not say whether a request raised at the edge
+  where the register port enters reset is taken, nor how an acknowledge
+  already in the synchronizer behaves when the core enters reset. The bench
+  accepts either outcome there.
 - CI builds through global placement only. The global stage took 29
   minutes in a trial under load, so CI still runs over its aim of 20
   minutes.
