@@ -210,3 +210,29 @@ nets from 12,959 to 6,676, for 55 mm of chain wire against 25.6 mm. Many
 drop-counter leaves hold only a few flops of a chain, which bounds the
 gain. The hold margin of the tree and global stages falls from 15 to 5 ps,
 and the ECO's from 10 to 3 ps (cts-5).
+
+route-8: routing of the clock-leaf chains
+-----------------------------------------
+
+route-8 ran ``make route`` at 98c2c1e on cts-5, with hold repaired to
+5 ps. The first pass of global routing left 514 overflows (334 in
+route-5), nearly all on M4 and M6 at the egress register files' channel
+(x 140 to 160 um, y 80 to 120 um), where the egress drop counters' gated
+clock nets meet the register files' data pins::
+
+    M4              793627        437001           55.06%             3 /  0 / 343
+    M6              609847        290522           47.64%             2 /  0 / 144
+    Total          4401611       1927289           43.79%             7 /  2 / 514
+    global route, before repair:
+    slow     setup WNS   -65.2 ps, TNS  -39278.1 ps, hold WNS   -4.1 ps
+    fast     setup WNS   239.3 ps, TNS       0.0 ps, hold WNS  -11.1 ps
+    global route, after repair:
+    slow     setup WNS   -20.8 ps, TNS    -102.7 ps, hold WNS   -1.2 ps
+    fast     setup WNS   237.5 ps, TNS       0.0 ps, hold WNS  -13.2 ps
+
+Setup repair ended at -7.0 ps (u_ing_adm.shared_room[9]) and hold repair
+at +3.0 ps, short of its 5 ps margin (RSZ-0064). The incremental route
+after the repairs then cost 13.8 ps of setup and 16 ps of hold at FF. It
+warned of congestion (GRT-0115) but wrote no congestion report, which the
+stage's report counted as no overflow until 9e44a8c. No antenna violation
+was found.
