@@ -459,7 +459,10 @@ The registers use the synchronized reset synchronously.
   outstanding stays unacknowledged until the core leaves reset, and is then
   performed. If the core is reset after it acknowledged a request that the
   host still holds, ``csr_ack`` falls and the access is performed again
-  when the core leaves reset.
+  when the core leaves reset. The read data of an access that the core
+  performed before the reset is not cleared, so a read whose acknowledge
+  reaches the port during the core reset returns the value read at its
+  access edge.
 * A register port reset alone clears the request and acknowledge registers
   and ``csr_rdata``. The core sees the request fall and lowers its
   acknowledge. A write that the core had performed stays, and the core

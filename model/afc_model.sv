@@ -357,7 +357,6 @@ module afc_model (
     status = 0;
     err_info = 0;
     inject = 0;
-    read_hold <= 0;
     ack_core <= 0;
     access_pending = 0;
     edge_count = 0;
@@ -908,8 +907,10 @@ module afc_model (
         addr_reg <= csr_addr;
         wdata_reg <= csr_wdata;
       end
-      ack_reg <= ack_sync2;
-      if (ack_sync2 && !ack_reg) csr_rdata <= read_hold;
+
+      // Acknowledge only a request registered since the reset
+      ack_reg <= ack_sync2 && (ack_reg || req_reg);
+      if (ack_sync2 && !ack_reg && req_reg) csr_rdata <= read_hold;
     end
     ack_sync1 <= ack_core;
     ack_sync2 <= ack_sync1;

@@ -281,10 +281,8 @@ module afc_tb;
   end
 
   // Compare the register port in every register port cycle
-  bit port_compare_on;
-
   always @(negedge clk_csr) begin
-    if (compare_on && port_compare_on) begin
+    if (compare_on) begin
       if (dut_csr_ack !== model_csr_ack) mismatch("csr_ack", 128'(dut_csr_ack), 128'(model_csr_ack));
       if (dut_csr_rdata !== model_csr_rdata) mismatch("csr_rdata", 128'(dut_csr_rdata), 128'(model_csr_rdata));
     end
@@ -2005,10 +2003,6 @@ module afc_tb;
         for (int length = 1; length <= 2; length++) begin
           for (int lead = 0; lead <= 1; lead++) begin
             index = targets[2 * length + lead];
-
-            // Check the port pins without the model up to the next read, because the model raises csr_ack
-            // for an acknowledge that returns after a reset of one or two cycles
-            port_compare_on = 0;
             port_reset_access(0, watch_address[index], 0, lead, length, 0, acknowledged, ack_step, value);
             check(!acknowledged, $sformatf("read cut by a reset of %0d cycles is not acknowledged", length));
             csr_expect(watch_address[index], watch_value[index], "read after a short register port reset");
@@ -2016,7 +2010,6 @@ module afc_tb;
             port_reset_access(1, watch_address[index], new_value, lead, length, 1, acknowledged, ack_step, value);
             watch_value[index] = new_value;
             csr_expect(watch_address[index], watch_value[index], "held write across a short register port reset");
-            port_compare_on = 1;
             expect_around(index, "short register port reset");
           end
         end
@@ -2032,10 +2025,6 @@ module afc_tb;
             old_value = watch_first[index];
             new_value = watch_second[index];
             csr_write(watch_address[index], old_value);
-
-            // Check the port pins of a read without the model up to the next read, because the model clears
-            // its read data in a core reset
-            if (write == 0) port_compare_on = 0;
             core_reset_access(1'(write), watch_address[index], new_value, offsets[i], early, value);
 
             // Expect reset values, and the outcome of the access on its target
@@ -2052,7 +2041,6 @@ module afc_tb;
             timing = early ? "early" : "late";
             $display("  %0s with the core reset %0d cycles after the request: %0s acknowledge", kind, offsets[i], timing);
             csr_expect(watch_address[index], watch_value[index], "first access after the core reset");
-            port_compare_on = 1;
             expect_around(index, $sformatf("%0s with the core reset %0d cycles after the request, %0s acknowledge",
                                            kind, offsets[i], timing));
           end
@@ -2117,6 +2105,13 @@ module afc_tb;
   task automatic test_registers();
     // Every word below 0x180, a sample of the tables and of the reserved ranges
     $display("PHASE reset values");
+
+    // Print the identifier for runs at other profile counts
+    begin
+      logic [31:0] identifier;
+      csr_read(ADDR_ID, identifier);
+      $display("  identifier %h", identifier);
+    end
     for (int address = 0; address < 12'h500; address++) begin
       if (address >= 12'h034 && address < 12'h040 && address != 12'h03F) continue;
       if (address >= 12'h080 && address < 12'h100 && (address % 64) != 63) continue;
@@ -2978,7 +2973,6 @@ module afc_tb;
     mismatches = 0;
     max_mismatches = 1;
     compare_on = 0;
-    port_compare_on = 1;
     traffic_stop = 0;
     buffered = 0;
     deq_pointer = 0;

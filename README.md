@@ -111,14 +111,10 @@ Every open item is listed in `signoff/pending`. The main ones:
   differ between the two units and are never read. The proof covers
   `afc_stats` alone and treats each clock gate as a register enable, which
   holds while `scan_en` changes only with the clocks stopped.
-- The bench does not reach drop-counter saturation or `N_PROFILES` other
-  than the built value. The csr_reset run resets the register port and the
-  core while an access is outstanding. There the reference model raises
-  `csr_ack` with data after a one-cycle port reset without a request, and
-  returns 0 for a read acknowledged early in a core reset, where the
-  engine keeps the register's value. The bench stops comparing `csr_ack`
-  and `csr_rdata` with the model in those cases until the next completed
-  read, and checks them itself.
+- The bench does not reach drop-counter saturation. At `N_PROFILES` = 8
+  and 16 it has run only the registers, workload, random, csr_reset and
+  core_reset runs (`scripts/bench_profiles.sh`, about 18 minutes), without
+  coverage, mutants or gate-level simulation.
 - The specification does not say whether a request raised at the edge
   where the register port enters reset is taken, nor how an acknowledge
   already in the synchronizer behaves when the core enters reset. The bench
@@ -149,6 +145,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
+| `scripts/bench_profiles.sh` | bench runs at `N_PROFILES` = 8 and 16 from a copy of the package |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
 
