@@ -43,7 +43,7 @@ figures stand for a route that is not finished.
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` at 0764f41 (with the register port reset during an access); 1acc437 at freeze |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` at e8ee1c3 (with the register port reset during an access and the model fixes); 1acc437 at freeze |
 | Setup at SS with OCV | no negative slack | -20.8 ps at global route after repair (route-8); -112.6 ps extracted on route-6's two-round route | runs/route.rst |
 | Hold at SS and FF | no negative slack | +1.9 ps at FF after the tree (cts-5); -13.2 ps at FF at global route after repair (route-8), where repair stopped with RSZ-0064 | runs/cts.rst, runs/route.rst |
 | Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-5); 93.0 ps at TT on route-6's two-round route | runs/cts.rst, runs/route.rst |
