@@ -236,3 +236,21 @@ after the repairs then cost 13.8 ps of setup and 16 ps of hold at FF. It
 warned of congestion (GRT-0115) but wrote no congestion report, which the
 stage's report counted as no overflow until 9e44a8c. No antenna violation
 was found.
+
+Detailed routing started at 13:58 on the global database of route-8 and
+was still running when this record was written. Its first rounds give no
+fewer markers than route-7's, which were spread over the whole core, and
+only the later rounds will show whether the pile of route-7 has gone:
+
+=====  =======  =======  ===========
+Round  route-7  route-8  route-8 min
+=====  =======  =======  ===========
+0      70,892   72,707   25.2
+1      28,845   31,425   30.7
+2      29,500   31,559   26.4
+3      7,211    8,377    17.2
+=====  =======  =======  ===========
+
+The global stage of route-8 ran before 9e44a8c changed a line of its
+report, so it was marked done under the new digest with ``make -t
+route-global``. The detailed stage needs the same once it has finished.

@@ -32,10 +32,11 @@ different clock nets, to a margin of 15 ps beyond the constraints. The
 chains are now ordered by clock leaf after the tree and hold is repaired
 to 5 ps (review entry L2). The clock tree of that flow (cts-5) holds 3,291
 hold buffers against 10,841, with 86,886 cells against 94,424, and meets
-hold at both corners. Its global route (route-8) and detailed route were
-running when these figures were written, so no routed database of the
-current flow exists yet, and the finish, ECO and whole sign-off stages have
-not run on it. The last whole sign-off run was on route-6, a two-round
+hold at both corners. Its global route (route-8) left 514 overflows at the
+egress channel, and its detailed route had reached round 4 with 8,377
+markers after round 3 (route-7: 7,211) when these figures were written.
+No routed database of the current flow exists yet, and the finish, ECO
+and whole sign-off stages have not run on it. The last whole sign-off run was on route-6, a two-round
 trial route of the earlier flow, and its routing, DRC, LVS and timing
 figures stand for a route that is not finished.
 
@@ -87,8 +88,9 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- No routed database of the current flow exists. route-8 (global and
-  detailed routing of cts-5) was running when this README was written.
+- No routed database of the current flow exists. The detailed route of
+  route-8 was in round 4 (8,377 markers after round 3) when this README was
+  written.
   Routing, DRC, LVS, slack, clock slew, electrical and IR drop therefore
   stay open, and the ECO stage has not run on a finished route. The global
   route of route-8 left 514 overflows in its first pass, most at the
