@@ -121,9 +121,11 @@ Every open item is listed in `signoff/pending`. The main ones:
   where the register port enters reset is taken, nor how an acknowledge
   already in the synchronizer behaves when the core enters reset. The bench
   accepts either outcome there.
-- CI builds through global placement only. The global stage took 29
-  minutes in a trial under load, so CI still runs over its aim of 20
-  minutes.
+- CI builds through global placement only, and still runs over its aim
+  of 20 minutes. `.ci/run` passed in 44 minutes on a clean clone of 61f18b7
+  with an empty HOME, beside a detailed route: function checks 6 minutes,
+  synthesis 6, floorplan to scan 2, global placement 25, early sign-off 2
+  and the project checks 7.
 
 ## Tools
 
