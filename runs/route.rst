@@ -249,7 +249,24 @@ Round  route-7  route-8  route-8 min
 1      28,845   31,425   30.7
 2      29,500   31,559   26.4
 3      7,211    8,377    17.2
+4      4,303    5,094    7.9
+6      3,085    3,443    5.9
+8      2,468    2,560    8.0
+9      2,085    2,360    14.9
+10     1,529    1,764    14.3
 =====  =======  =======  ===========
+
+The fewer hold buffers did not clear the spot. After round 10, 1,587 of
+the 1,764 markers lie in the same 20 x 40 um of the ingress drop counters
+as in route-7 (x 20 to 40 um, y 40 to 80 um), while the egress spot fell
+from 192 to 64. The spot now holds 377 buffers instead of 585, and rows at
+y 55 to 65 um still fill 80 to 102% of their area in 5 um bins. Most
+markers there name drop-counter gated clock nets, the groups' next-count
+buses and unnamed logic nets. The ingress drop counters are dense in
+wiring beyond what their cell area shows, and the global router, which
+sees no overflow there, does not model it. The next attempt is a lower
+placement density over the drop counters, judged at placement by their
+pins per unit area.
 
 The global stage of route-8 ran before 9e44a8c changed a line of its
 report, so it was marked done under the new digest with ``make -t

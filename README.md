@@ -33,8 +33,9 @@ chains are now ordered by clock leaf after the tree and hold is repaired
 to 5 ps (review entry L2). The clock tree of that flow (cts-5) holds 3,291
 hold buffers against 10,841, with 86,886 cells against 94,424, and meets
 hold at both corners. Its global route (route-8) left 514 overflows at the
-egress channel, and its detailed route had reached round 4 with 8,377
-markers after round 3 (route-7: 7,211) when these figures were written.
+egress channel, and its detailed route left 1,764 markers after round 10
+(route-7: 1,529), 1,587 of them in the same spot of the ingress drop
+counters, so the hold buffers were not the whole cause there.
 No routed database of the current flow exists yet, and the finish, ECO
 and whole sign-off stages have not run on it. The last whole sign-off run was on route-6, a two-round
 trial route of the earlier flow, and its routing, DRC, LVS and timing
@@ -89,8 +90,9 @@ checks coverage on every landing.
 Every open item is listed in `signoff/pending`. The main ones:
 
 - No routed database of the current flow exists. The detailed route of
-  route-8 was in round 4 (8,377 markers after round 3) when this README was
-  written.
+  route-8 was in round 11 (1,764 markers after round 10, most in one spot
+  of the ingress drop counters) when this README was written. The next
+  attempt is a lower placement density over the drop counters.
   Routing, DRC, LVS, slack, clock slew, electrical and IR drop therefore
   stay open, and the ECO stage has not run on a finished route. The global
   route of route-8 left 514 overflows in its first pass, most at the
