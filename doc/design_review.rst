@@ -203,6 +203,9 @@ Layout review
        where detailed routing still left 780 markers after 14 rounds.
      - serious
      - Each chain is ordered by clock leaf after the tree, and the hold margin
-       is 5 ps in the tree and global stages and 3 ps in the ECO.
+       is 5 ps in the tree and global stages and 3 ps in the ECO. This cut
+       the hold buffers to 3,291, but the detailed route of route-8 still
+       left 1,587 markers in the same spot after round 10, so the drop
+       counters' wiring remains open.
      - Clock tree stage of cts-5 (hold buffers and hops between clock nets
        in its report)
