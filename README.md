@@ -26,20 +26,20 @@ routed on M1 to M7 (route-4, `runs/route.rst`). The register files now
 stand in one row of four facing pairs along the north edge (place-8).
 A full detailed route of that layout (route-7) fell from 70,892 markers to
 780 in 14 rounds, but the rounds slowed to 18 minutes on one spot in the
-ingress drop counters, and the run was stopped. The spot was a pile of hold
-buffers: the repairs had added 14,268, most on scan hops between flops on
-different clock nets, to a margin of 15 ps beyond the constraints. The
+ingress drop counters, and the run was stopped. The spot held a pile of
+hold buffers: the repairs had added 14,268, most on scan hops between flops
+on different clock nets, to a margin of 15 ps beyond the constraints. The
 chains are now ordered by clock leaf after the tree and hold is repaired
 to 5 ps (review entry L2). The clock tree of that flow (cts-5) holds 3,291
 hold buffers against 10,841, with 86,886 cells against 94,424, and meets
 hold at both corners. Its global route (route-8) left 514 overflows at the
 egress channel, and its detailed route left 1,764 markers after round 10
 (route-7: 1,529), 1,587 of them in the same spot of the ingress drop
-counters, so the hold buffers were not the whole cause there.
-No routed database of the current flow exists yet, and the finish, ECO
-and whole sign-off stages have not run on it. The last whole sign-off run was on route-6, a two-round
-trial route of the earlier flow, and its routing, DRC, LVS and timing
-figures stand for a route that is not finished.
+counters, so the hold buffers were not the whole cause there. No routed
+database of the current flow exists yet, and the finish, ECO and whole
+sign-off stages have not run on it. The last whole sign-off run was on
+route-6, a two-round trial route of the earlier flow, and its routing,
+DRC, LVS and timing figures stand for a route that is not finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
