@@ -42,7 +42,10 @@ CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
 ROUTE_GLOBAL_INPUTS = flow/common.tcl flow/corners.tcl flow/route_global.tcl
 ROUTE_GLOBAL_STAMP := $(BUILD)/stamps/route_global-$(call digest,$(CTS_STAMP),$(ROUTE_GLOBAL_INPUTS))
 
-DETAIL_ROUTE_ROUNDS ?= 40
+# Detailed routing stops after 11 rounds, and the ECO stage reroutes the nets left in its markers.
+# In route-7 and route-8 the rounds after the tenth took 15 minutes each with most threads idle, on one crowded
+# spot of the ingress drop counters, so further rounds cost more than the ECO's reroute from fresh guides.
+DETAIL_ROUTE_ROUNDS ?= 11
 ROUTE_INPUTS = flow/common.tcl flow/corners.tcl flow/route_detail.tcl
 ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAIL_ROUTE_ROUNDS),$(ROUTE_INPUTS))
 
