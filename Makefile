@@ -186,6 +186,7 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 	touch $@
 
 # Sign-off and the project checks on the final layout
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(VIEWS_STAMP)
 	python3 scripts/check_masters.py --approved build/celllist/approved.txt --macro $(MACRO) \
 	    $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.v $(FINAL)/afc_engine.odb
@@ -195,7 +196,7 @@ signoff: $(VIEWS_STAMP)
 	scripts/four_state.sh
 	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains_cts.txt \
 	    --work build/ownchecks/scan_final
-	signoff run signoff/afc_engine.toml
+	signoff run signoff/afc_engine.toml $(SIGNOFF_ARGS)
 
 # South pin order, regenerated from the interface list
 south-pins:

@@ -144,22 +144,30 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Route the marked nets again from fresh guides as well
-# The router's repair rounds left them in place; ripped up whole, they can take other tracks.
-set touched [dict merge $touched $marked]
+# Route the marked nets again from fresh guides as well, when asked to
+# The global router saw no overflow where route-7 and route-8 left most of their markers, so fresh guides follow the
+# same paths there, and ripping those nets up would start that spot's repair over. By default the detailed router
+# goes on repairing them where they lie.
+set reroute_marked [expr {[info exists ::env(ECO_REROUTE_MARKED)] ? $::env(ECO_REROUTE_MARKED) : 0}]
+if {$reroute_marked} {
+    set touched [dict merge $touched $marked]
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched]"
+report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched], marked nets ripped up: [expr {$reroute_marked ? [dict size $marked] : 0}]"
 
 # Route the touched nets and fill again
 global_route -end_incremental -allow_congestion -congestion_iterations 1 \
     -congestion_report_file $reports/7_eco_congestion.rpt
 # Cap the rounds, so that markers left by the main route cannot hold the stage for hours
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 10 -verbose 1
+# A round on the crowded spot of the ingress drop counters took 15 minutes in the main route, so 5 rounds are run.
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 5}]
+report_line $report "ECO detailed routing rounds at most: $rounds"
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $rounds -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
