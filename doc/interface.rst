@@ -416,7 +416,7 @@ reset.
      - ``EGR_DROPS[e]``
      - RC
      - 0
-     - Packets dropped at egress entry *e*
+     - Packets dropped at egress entry *e*. Any write clears it.
 
 Profile *p* occupies four words, so ``N_PROFILES`` = 16 fills 0x100 to
 0x13F and 0x140 to 0x17F. A profile index register is as wide as needed for

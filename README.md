@@ -115,7 +115,11 @@ Every open item is listed in `signoff/pending`. The main ones:
   differ between the two units and are never read. The proof covers
   `afc_stats` alone and treats each clock gate as a register enable, which
   holds while `scan_en` changes only with the clocks stopped.
-- The bench does not reach drop-counter saturation. At `N_PROFILES` = 8
+- The bench does not reach drop-counter saturation, which takes 2^32
+  drops, and it may not set a counter inside the design. Saturation is
+  covered by a proof on `afc_stats` alone (`formal/stats_saturation/run.sh`,
+  four checks in about three minutes), which leaves out the read path
+  beyond the unit and the sources of the drops. At `N_PROFILES` = 8
   and 16 it has run only the registers, workload, random, csr_reset and
   core_reset runs (`scripts/bench_profiles.sh`, about 18 minutes), without
   coverage, mutants or gate-level simulation.
@@ -152,6 +156,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
 | `scripts/bench_profiles.sh` | bench runs at `N_PROFILES` = 8 and 16 from a copy of the package |
+| `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
 
