@@ -188,15 +188,19 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 # Sign-off and the project checks on the final layout
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(VIEWS_STAMP)
+	@# Run every check even after one fails, then fail if any did
+	status=0; \
 	python3 scripts/check_masters.py --approved build/celllist/approved.txt --macro $(MACRO) \
-	    $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.v $(FINAL)/afc_engine.odb
-	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.odb
-	DATABASE=$(FINAL)/afc_engine.odb $(OPENROAD) scripts/check_south_pins.tcl
-	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl
-	scripts/four_state.sh
+	    $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.v $(FINAL)/afc_engine.odb || status=1; \
+	python3 scripts/check_slvt.py $(BUILD)/results/1_synth.v $(FINAL)/afc_engine.odb || status=1; \
+	DATABASE=$(FINAL)/afc_engine.odb $(OPENROAD) scripts/check_south_pins.tcl || status=1; \
+	BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	scripts/four_state.sh || status=1; \
 	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains_cts.txt \
-	    --work build/ownchecks/scan_final
-	signoff run signoff/afc_engine.toml $(SIGNOFF_ARGS)
+	    --work build/ownchecks/scan_final || status=1; \
+	signoff run signoff/afc_engine.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
 
 # South pin order, regenerated from the interface list
 south-pins:
