@@ -270,4 +270,82 @@ pins per unit area.
 
 The global stage of route-8 ran before 9e44a8c changed a line of its
 report, so it was marked done under the new digest with ``make -t
-route-global``. The detailed stage needs the same once it has finished.
+route-global``. The detailed route of route-8 was stopped by the end of the
+session in round 11.
+
+route-9: detailed route capped at 11 rounds
+-------------------------------------------
+
+Each round after the tenth took 15 minutes in route-7 and route-8 with
+most of the 12 threads idle (round 10 of route-8: 29 minutes of CPU in 14
+minutes), because the workers on the ingress spot finish last. The
+database is written only at the end, so 9b7360d caps the detailed route at
+11 rounds, and the ECO stage repairs what is left. route-9 ran ``make
+route`` at 9b7360d on route-8's global database. Every round up to the
+tenth gave exactly route-8's markers, and the route finished after 2 h 47
+min::
+
+    detailed routing rounds at most: 11
+    antenna violations after detailed route: 0
+    detailed route markers: 1523
+
+Of the 1,523 markers, 1,458 lie in the ingress spot (x 15 to 45 um, y 45
+to 75 um), 59 at the egress register files' channel and 6 elsewhere. By
+type they are 686 end-of-line keep-outs, 329 shorts, 188 metal spacing,
+148 end-of-line spacing and 142 cut spacing, on M4 (418), M3 (404), M2
+(255) and M5 (187).
+
+The finish stage of 9b7360d filled route-9 and extracted it. The
+register clock edges are far slower than the tree stage estimated (65.6 ps
+at SS on cts-5), and setup misses by 134.8 ps at SS::
+
+    slow     setup WNS  -134.8 ps, TNS -114436.6 ps, hold WNS   -0.7 ps
+    typical  setup WNS   160.3 ps, TNS       0.0 ps, hold WNS   -8.9 ps
+    fast     setup WNS   235.4 ps, TNS       0.0 ps, hold WNS  -13.1 ps
+    slow     clk_core 15790 registers, arrival 270.1 to 340.3 ps, mean 311.8 ps, worst slew 93.0 ps
+    typical  clk_core 15790 registers, arrival 199.1 to 254.2 ps, mean 230.5 ps, worst slew 87.5 ps
+    standard cells: 87569, cell area: 14382.2 um2, utilization with taps and macros: 61.9%
+
+Of the first 3,000 failing endpoints at SS, 2,532 run from the drop
+counters' registered increment to their count flops, and 169 from the
+register port's write strobe (``u_csr.core_write``) to the same flops,
+the worst one. Along that path weak cells drive long routed wires, with
+edges of 223 ps at the strobe's QN, 272 ps after an AND4x1 and 288 ps after
+an INVx1, and the counters' gated clocks arrive 63 ps before the strobe's.
+The register read path (``u_csr.reg_addr`` to ``u_csr.read_data``) misses
+by 123.2 ps.
+
+The ingress spot, measured
+--------------------------
+
+Several measures on cts-5 and route-8's global database compare the spot
+(x 20 to 40 um, y 50 to 65 um) with the same area 30 um east of it, which
+routed clean:
+
+========================================  ======  ======
+Measure                                   Spot    East
+========================================  ======  ======
+cells with a centre inside                637     754
+connected pins inside                     4,865   5,043
+nets with a pin inside                    2,203   2,148
+of them spanning more than 40 um          722     689
+clock nets whose guides enter it          284     320
+mean guide usage per gcell on M5          10.6    8.7
+mean guide usage per gcell on M7          5.7     2.7
+========================================  ======  ======
+
+So the spot holds no more cells, pins or clock nets than its neighbour.
+It differs in the vertical layers, where its guides use 20% more of M5 and
+twice as much of M7. The densest piles of clock buffers, 129 in 100 um2 at
+x 130 to 140 um, y 40 to 50 um, lie elsewhere and routed clean. A trial
+legalization of cts-5 with two sites of padding on 1,172 cells around the
+spot (the name lookup missed 581 others) moved its utilization only from
+79.9 to 77.8%.
+
+A global route of cts-5 with 40% of M3 to M5 held back over the spot, so
+that through traffic would leave it, put 735 of its 1,089 overflow markers
+inside the spot and 3,007 overflows on all layers (route-8: 514). Of the
+2,487 nets whose guides enter the spot, 1,992 have a pin inside, 285 are
+clock nets by signal type, and only 210 pass through. The spot's demand is its own, and
+global routing cannot move it; the fix has to come from placement.
+

@@ -191,6 +191,28 @@ Cells are standard cells without taps and fill.
      - +1.9 (FF)
      - not run
      - not run
+   * - route-8
+     - cts-5, routing stages of 98c2c1e
+     - global route, repaired; detailed route stopped in round 11
+     - 75,663
+     - 86,886
+     - not reported
+     - -20.8 (global route)
+     - -103
+     - -13.2 (FF, global route)
+     - 514
+     - 1,764 router markers after round 10
+   * - route-9
+     - route-8's global database, 9b7360d
+     - detailed route of 11 rounds, finished
+     - 75,663
+     - 87,569 (finish)
+     - 14,382 (finish)
+     - -134.8 (extracted)
+     - -114,437
+     - -13.1 (FF, extracted)
+     - 514
+     - 1,523 router markers
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
@@ -210,4 +232,5 @@ Records
   on place-7 (cts-2 and cts-3) and on place-8 (cts-4, and cts-5 with the
   chains ordered by clock leaf).
 * ``route.rst``: routing of cts-3 (route-1 to route-4), of cts-4 (route-5
-  to route-7) and of cts-5 (route-8).
+  to route-7) and of cts-5 (route-8 and route-9), and the measures of the
+  ingress spot.
