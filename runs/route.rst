@@ -349,3 +349,28 @@ inside the spot and 3,007 overflows on all layers (route-8: 514). Of the
 clock nets by signal type, and only 210 pass through. The spot's demand is its own, and
 global routing cannot move it; the fix has to come from placement.
 
+route-9's routed wires say the same. ``scripts/layer_usage.py`` on the
+finish stage's DEF gives the routed length in 30 x 30 um windows (x 15 to
+45 um for the spot, 50 to 80 um east of it and 90 to 120 um in the middle,
+y 45 to 75 um) as a share of each layer's tracks:
+
+======  =====  =====  ======
+Layer   Spot   East   Middle
+======  =====  =====  ======
+M2      33%    30%    23%
+M3      68%    58%    47%
+M4      79%    78%    55%
+M5      70%    59%    23%
+M6      66%    70%    32%
+M7      63%    27%    1%
+======  =====  =====  ======
+
+Of the three windows, only the spot has every layer from M3 to M7 about
+two-thirds full or more, with 902 signal nets on M7 against 523 east of
+it. The stacked vias
+of those upper wires down to the pins fall on M2 to M4, where the markers
+are (end-of-line keep-outs, V3 and V4 cut spacing). The next attempt lowers
+the placement density over the ingress drop counters, so that their long
+wires spread over more tracks, and is judged by these shares and by the
+detailed route's markers in the window.
+
