@@ -1,0 +1,70 @@
+Sign-off runs
+=============
+
+signoff-9: whole run on route-9's finish
+----------------------------------------
+
+``signoff run signoff/afc_engine.toml --record`` ran whole, in both modes
+and at every corner, on the finish stage's database of route-9 (detailed
+route capped at 11 rounds, no ECO), started at 59f8fea after the project's
+own checks of ``make signoff``, all of which passed:
+
+=============================  ===================================================
+Own check                      Result on route-9's finish
+=============================  ===================================================
+Banned masters                 none in the synthesized netlist (75,663 instances),
+                               the final netlist (87,577) or the database
+SLVT share                     15.3% of synthesized cells, 11.9% of final cells
+South pins                     407 pins in the interface list's order
+Floorplan                      pass (starting utilization 54.0%)
+Four-state reset               pass, 60,545 checks in each of two runs
+Scan shift                     17 chains flush on the final netlist, scan_en
+                               settled before every edge
+=============================  ===================================================
+
+The verdict was SIGNOFF FAIL, with 22 groups passed. Six groups are open
+on the pending list (routing, drc, lvs, slack, clocks, electrical), and
+record failed only because its pending row named a record that this run
+then wrote (``runs/signoff.csv``), so the row was removed::
+
+    OPEN  lvs          6 of 7 items passed, 338 s
+            fail shorts: 101 shorts: VDD to _005601_ to _005666_ to _005860_, ...
+    OPEN  electrical   7 of 13 items passed, 448 s
+            fail slew/func/SS: 297 pins over; worst u_stats.g_space[0].g_entry[74].value[15]$_DFF_P_/SE 0.4468 ns (at most 0.32)
+    OPEN  slack        29 of 36 items passed, 457 s
+            fail setup/func/SS: -0.13483 ns (at least 0), u_csr.core_write$_DFFE_PP_/QN to u_stats.g_space[1].g_entry[120].value[13]$_DFF_P_/D; 3652 of 33032 endpoints miss
+            fail hold/func/FF: -0.013059 ns (at least 0), u_stats.g_space[1].g_entry[126].value[5]$_DFF_P_/QN to u_stats.g_space[1].g_entry[122].value[5]$_DFF_P_/SI; 41 of 33028 endpoints miss
+    OPEN  drc          3 of 10 items passed, 616 s
+            note: the deck ran on 62 of the die's 308 windows; --seed draws others
+            note: 55747 markers lie in 16 rules that stock blocks break too, and are not judged
+    OPEN  clocks       14 of 16 items passed, 1208 s
+            fail slew/func/TT: 87.531 ps (at most 60), u_stats.g_space[1].g_entry[122].value[5]$_DFF_P_/CLK; 73 of 15873 pins over
+    OPEN  routing      4 of 39 items passed, 1303 s
+    SIGNOFF FAIL afc_engine (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical
+
+=======================  ==================================  ==================================
+Figure                   route-6 (two detailed rounds)       route-9 (11 rounds)
+=======================  ==================================  ==================================
+Router markers           28,845                              1,515
+DRC markers, judged      13 rules, over 2,000 markers        7 rules, 59 markers
+LVS shorts               1,104                               101
+Setup at SS              -112.6 ps                           -134.8 ps
+Hold at FF               -1.1 ps                             -13.1 ps
+Clock slew at TT         93.0 ps                             87.5 ps
+Worst data slew          415 ps                              447 ps
+Power at TT              67.8 mW                             67.7 mW
+Static IR drop           2.35%                               2.35% (16.4 mV)
+=======================  ==================================  ==================================
+
+Every other group passed: lock, size, structure, placement, design, grid,
+macros, bench, crossings, equiv, coverage, parasitics, corners, gatesim,
+power, mutants, rtl, ir, exceptions, constrained, sdc and goals. Antenna
+has no rules in the kit. The DRC deck ran on 62 of the 308 windows, as the
+command chooses, so the other windows were not checked. The routing, DRC
+and LVS markers are nearly all in the ingress spot described in
+``route.rst``. The setup miss is on the drop counters' clear and increment
+paths, where weak cells drive routed wires, and the ECO stage's repair is
+meant to close it. The hold misses are scan hops between drop counters.
+
+The run's figures are in ``runs/signoff.csv``. The layout picture of the
+database is ``runs/route9.png``.
