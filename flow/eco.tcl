@@ -152,13 +152,66 @@ set reroute_marked [expr {[info exists ::env(ECO_REROUTE_MARKED)] ? $::env(ECO_R
 if {$reroute_marked} {
     set touched [dict merge $touched $marked]
 }
+
+# Return the signal nets of every cell in the same rows as the given cells and within a distance of them
+# A new or moved cell can take the only access point of a pin beside it, and the router then stops with DRT-1231 on
+# a net that nothing touched, so the neighbours' nets are routed again too.
+proc neighbour_nets {cells distance} {
+    set block [ord::get_db_block]
+    set bucket 2000
+    set grid {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+            dict lappend grid $x,[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}] $inst
+        }
+    }
+    set nets {}
+    foreach cell $cells {
+        set box [$cell getBBox]
+        set x0 [expr {[$box xMin] - $distance}]
+        set x1 [expr {[$box xMax] + $distance}]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+            for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+                if {![dict exists $grid $x,$y]} {
+                    continue
+                }
+                foreach inst [dict get $grid $x,$y] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
+                        continue
+                    }
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Add the nets of the changed cells' neighbours
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed_cells $inst
+    }
+}
+set touched [dict merge $touched [neighbour_nets $changed_cells 500]]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-report_line $report "cells new, resized or moved: $changed, nets rerouted: [dict size $touched], marked nets ripped up: [expr {$reroute_marked ? [dict size $marked] : 0}]"
+report_line $report "cells new, resized or moved: $changed, nets rerouted with their neighbours': [dict size $touched], marked nets ripped up: [expr {$reroute_marked ? [dict size $marked] : 0}]"
 
 # Route the touched nets and fill again
 global_route -end_incremental -allow_congestion -congestion_iterations 1 \
@@ -167,7 +220,37 @@ global_route -end_incremental -allow_congestion -congestion_iterations 1 \
 # A round on the crowded spot of the ingress drop counters took 15 minutes in the main route, so 5 rounds are run.
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 5}]
 report_line $report "ECO detailed routing rounds at most: $rounds"
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $rounds -verbose 1
+# On DRT-1231 the nets around the named pins are ripped up as well, and the route starts again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $reports/7_eco_route_$attempt.log
+    set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $rounds -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        break
+    }
+    set handle [open $reports/7_eco_route_$attempt.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$attempt >= 3 || [llength $pins] == 0} {
+        error "eco: detailed route failed in attempt $attempt: $message"
+    }
+    set cells {}
+    foreach {match pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: cell of pin $pin not found"
+        }
+        lappend cells $inst
+    }
+    set nets [neighbour_nets $cells 1000]
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    report_line $report "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $nets] nets around them ripped up"
+}
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -46,7 +46,7 @@ then wrote (``runs/signoff.csv``), so the row was removed::
 Figure                   route-6 (two detailed rounds)       route-9 (11 rounds)
 =======================  ==================================  ==================================
 Router markers           28,845                              1,515
-DRC markers, judged      13 rules, over 2,000 markers        7 rules, 59 markers
+DRC markers, judged      13 rules, M4 spacing alone 1,044    7 rules, 59 markers
 LVS shorts               1,104                               101
 Setup at SS              -112.6 ps                           -134.8 ps
 Hold at FF               -1.1 ps                             -13.1 ps
