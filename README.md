@@ -23,46 +23,44 @@ size, and the RTL is frozen.
 
 The plan's floorplan, two 2 x 2 clusters of register files, could not be
 routed on M1 to M7 (route-4, `runs/route.rst`). The register files now
-stand in one row of four facing pairs along the north edge (place-8).
-A full detailed route of that layout (route-7) fell from 70,892 markers to
-780 in 14 rounds, but the rounds slowed to 18 minutes on one spot in the
-ingress drop counters, and the run was stopped. The spot held a pile of
-hold buffers: the repairs had added 14,268, most on scan hops between flops
-on different clock nets, to a margin of 15 ps beyond the constraints. The
-chains are now ordered by clock leaf after the tree and hold is repaired
-to 5 ps (review entry L2). The clock tree of that flow (cts-5) holds 3,291
-hold buffers against 10,841, with 86,886 cells against 94,424, and meets
-hold at both corners. Its global route (route-8) left 514 overflows at the
-egress channel, and its detailed route left 1,764 markers after round 10
-(route-7: 1,529), 1,587 of them in the same spot of the ingress drop
-counters, so the hold buffers were not the whole cause there. No routed
-database of the current flow exists yet, and the finish, ECO and whole
-sign-off stages have not run on it. The last whole sign-off run was on
-route-6, a two-round trial route of the earlier flow, and its routing,
-DRC, LVS and timing figures stand for a route that is not finished.
+stand in one row of four facing pairs along the north edge (place-8), and
+the scan chains are ordered by clock leaf after the tree (cts-5). The
+detailed route of that flow stalls on one spot of the ingress drop
+counters (x 15 to 45 um, y 45 to 75 um), where every layer from M3 to M7
+is about two-thirds full of routed wire, so it is capped at 11 rounds and
+the ECO stage takes the rest. route-9 finished that way with 1,523 router
+markers, 1,458 of them in the spot.
+
+The last whole sign-off run (signoff-9, `runs/signoff.rst`) read route-9's
+finish database before any ECO, started at 59f8fea. Twenty-two groups pass,
+among them bench, coverage, mutants, equiv, rtl, gatesim, crossings, grid,
+macros, placement, power and ir. Routing (1,515 markers), DRC (59 markers
+of 7 rules in the 62 windows the deck read), LVS (101 shorts), slack,
+clock slew and data slew stay open in `signoff/pending`. The project's own
+checks in `make signoff` all passed on the same database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` at e8ee1c3 (with the register port reset during an access and the model fixes); 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | -20.8 ps at global route after repair (route-8); -112.6 ps extracted on route-6's two-round route | runs/route.rst |
-| Hold at SS and FF | no negative slack | +1.9 ps at FF after the tree (cts-5); -13.2 ps at FF at global route after repair (route-8), where repair stopped with RSZ-0064 | runs/cts.rst, runs/route.rst |
-| Clock slew | at most 60 ps at TT | 65.6 ps at SS after the tree (cts-5); 93.0 ps at TT on route-6's two-round route | runs/cts.rst, runs/route.rst |
-| Port registers | within 30 ps of the mean arrival | +14.1 ps at SS, +9.7 ps at FF (cts-5) | runs/cts.rst |
-| Routing | no overflow, no marker | 514 overflows at global route (route-8, first pass); 780 markers after 14 detailed rounds of route-5's database (route-7, stopped); route-4 (old floorplan): 12,315 overflows, 93,618 markers after one round | runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, antenna, size, structure, equiv, rtl, crossings, gatesim, corners and parasitics pass on route-6's database | `signoff run` whole and `--only` runs on route-6, started at 96784bd |
+| Setup at SS with OCV | no negative slack | -134.8 ps (u_csr.core_write to the drop counters, 3,652 endpoints) | signoff-9 on route-9's finish, 59f8fea |
+| Hold at SS, TT and FF | no negative slack | -0.7 ps SS, -8.9 ps TT, -13.1 ps FF, on scan hops between drop counters | signoff-9, 59f8fea |
+| Clock slew | at most 60 ps at TT | 87.5 ps, 73 of 15,873 clock pins over (65.6 ps at SS estimated after the tree) | signoff-9, 59f8fea |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 16.2 ps at SS, 13.2 ps at TT, 11.4 ps at FF (clk_core) | signoff-9, 59f8fea |
+| Routing | no overflow, no marker | 514 overflows at global route (route-8, first pass); 1,515 markers after 11 detailed rounds (route-9), 1,458 of the router's 1,523 in the ingress spot | signoff-9; runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, exceptions, constrained and sdc pass; DRC 59 markers of 7 rules, LVS 101 shorts; the kit has no antenna rules | signoff-9, 59f8fea |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 11.8% of placed cells | `make check-slvt`, place-8 |
-| Static IR drop | within 2.5% a rail | 2.35% (16.4 mV), each macro at 1.4 mW | `signoff --only power,ir` on route-6 |
-| Power | reported | 67.8 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | `signoff --only power,ir` on route-6 |
-| Banned masters | none | none in the synthesized netlist or the placed database | `make check-masters`, place-8 |
-| South pin order | bit for bit | matches, 407 pins | `make check-pins`, place-8 |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 11.9% of final cells | own checks of `make signoff` on route-9's finish |
+| Static IR drop | within 2.5% a rail | 2.35% (16.4 mV) on VDD, 2.14% on VSS, each macro at 1.4 mW | signoff-9, 59f8fea |
+| Power | reported | 67.7 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | signoff-9, 59f8fea |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks on route-9's finish |
+| South pin order | bit for bit | matches, 407 pins | own checks on route-9's finish |
 | Scan shift | every chain flushes | 17 chains pass on the tree of cts-4 ordered by clock leaf, and on the globally placed database of CI, `scan_en` settled before every edge | `scripts/scan_shift.py` at 98c2c1e; runs/cts.rst, runs/place.rst |
 | Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
 | Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-8 |
-| Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, 86,886 after the tree (cts-5), at `N_PROFILES` = 4 | place-8, cts-5 |
+| Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, 86,886 after the tree (cts-5), 87,569 final (route-9), at `N_PROFILES` = 4 | place-8, cts-5, route-9 |
 
 place-8 was built by `make place` at commit 6be1ae7 (synthesis reused from
 place-7), and `make place` of 64e0fea gives the same database. cts-4 ran
@@ -71,9 +69,13 @@ the clock tree stage of ca3ae55 on it and route-5 the routing stage of
 route-5's global database, and the sign-off figures on it come from
 `signoff run` started at 96784bd. route-7 ran `make route` at 9b7efac on
 the same global database. cts-5 ran the clock tree stage of 98c2c1e on
-place-8, and route-8 the routing stages of 98c2c1e on cts-5. cts-3 and
-route-4 ran on place-7, the plan's floorplan. Earlier runs are in
-`runs/runs.rst`.
+place-8, and route-8 the routing stages of 98c2c1e on cts-5. route-9 ran
+`make route` at 9b7360d on route-8's global database and the finish stage
+of ecd21e8 on it, and signoff-9 read that finish database, started at
+59f8fea. cts-3 and route-4 ran on place-7, the plan's floorplan. Earlier
+runs are in `runs/runs.rst`.
+
+![routed design, route-9](runs/route9.png)
 
 ## RTL freeze
 
@@ -89,25 +91,36 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- No routed database of the current flow exists. The detailed route of
-  route-8 was in round 11 (1,764 markers after round 10, most in one spot
-  of the ingress drop counters) when this README was written. The next
-  attempt is a lower placement density over the drop counters.
-  Routing, DRC, LVS, slack, clock slew, electrical and IR drop therefore
-  stay open, and the ECO stage has not run on a finished route. The global
-  route of route-8 left 514 overflows in its first pass, most at the
-  egress register files' channel (x 140 to 160 um, y 80 to 120 um) on M4
-  and M6, against 334 for route-5.
+- The ingress spot. The detailed route leaves about 1,500 markers in one
+  spot of the ingress drop counters, where routed wire fills two-thirds of
+  M3 to M7 against a quarter of M7 in the same area east of it
+  (`runs/route.rst`). A global route that held 40% of M3 to M5 back over
+  the spot could not move that demand out (735 of its 1,089 overflow
+  markers fell inside), because 1,992 of the 2,487 nets there have a pin
+  inside. The next attempt lowers the placement density over the ingress
+  drop counters and is judged by `scripts/layer_usage.py` and the markers
+  in that window. The routing, DRC and LVS misses of signoff-9 come from
+  this spot.
+- The ECO stage had not completed on route-9 when this README was written.
+  Its first run stopped in detailed routing with DRT-1231 (a scan-enable
+  pin left without access beside a new hold buffer). The stage now routes
+  the nets of each changed cell's neighbours in its row again and retries
+  on DRT-1231. A second run in a scratch folder was killed by the kernel
+  for memory beside the whole sign-off run. In the first run, repair took
+  setup at SS from -123.2 to -13.6 ps with finish parasitics (852 cells
+  resized, 692 of them to another threshold voltage) and hold to +3.1 ps
+  with 126 buffers, and 27 clock buffers were upsized for slew.
+- Clock slew after routing is 87.5 ps at TT against the tree stage's
+  estimate of 65.6 ps at SS, so the tree stage's wire model is optimistic.
+- The global route of route-8 left 514 overflows in its first pass, most
+  at the egress register files' channel (x 140 to 160 um, y 80 to 120 um)
+  on M4 and M6, against 334 for route-5.
 - Ordering the chains by clock leaf doubled the chain wire between flops
   (55 mm against 25.6 mm), because many drop-counter leaves hold only a few
   flops of a chain.
 - The size is about 58% above the planned 48,000 cells (`runs/size.rst`).
   The rest is function that the register map needs, mostly the 8,192 drop
   counter flip-flops and their selection. `N_PROFILES` = 4 comes nearest.
-- Hold repair after global routing stops with RSZ-0064 (route-8): it
-  found 617 endpoints short at FF, inserted one buffer and left -13.2 ps,
-  while the same database meets hold at FF with placement parasitics (+4.7
-  ps). The ECO repairs hold again with extracted parasitics.
 - The split of the drop-counter increment (ffec50e) is proved equal to the
   unit before it at the ports and in every register that can be read, from
   the first reset on (`formal/stats_split/run.sh`, four bounded induction
@@ -120,7 +133,7 @@ Every open item is listed in `signoff/pending`. The main ones:
   covered by a proof on `afc_stats` alone (`formal/stats_saturation/run.sh`,
   four checks in about three minutes), which leaves out the read path
   beyond the unit and the sources of the drops. At `N_PROFILES` = 8
-  and 16 it has run only the registers, workload, random, csr_reset and
+  and 16 the bench has run only the registers, workload, random, csr_reset and
   core_reset runs (`scripts/bench_profiles.sh`, about 18 minutes), without
   coverage, mutants or gate-level simulation.
 - The specification does not say whether a request raised at the edge
@@ -131,7 +144,13 @@ Every open item is listed in `signoff/pending`. The main ones:
   of 20 minutes. `.ci/run` passed in 44 minutes on a clean clone of 61f18b7
   with an empty HOME, beside a detailed route: function checks 6 minutes,
   synthesis 6, floorplan to scan 2, global placement 25, early sign-off 2
-  and the project checks 7.
+  and the project checks 7. In that global placement the routability mode
+  ran six rounds without lowering its congestion estimate and went back to
+  its first, so most of those 25 minutes bought nothing.
+- `make signoff` has not yet been run from a clean checkout. Each stage
+  has run from `make` on committed files (route-9 and its finish from
+  9b7360d and ecd21e8), but never all of them in one go, which takes
+  about six hours here.
 
 ## Tools
 
@@ -149,10 +168,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place-global` | floorplan, pins, power grid, scan flops, then global placement with the chains stitched, legalized without repair (the CI stage) |
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, and repair at SS and FF |
-| `make route-global`, `make route` | global routing with repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, 40 by default) |
+| `make route-global`, `make route` | global routing with repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, 11 by default) |
 | `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
-| `make signoff` | the project's own checks on the final layout, then `signoff run` whole |
+| `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
 | `scripts/bench_profiles.sh` | bench runs at `N_PROFILES` = 8 and 16 from a copy of the package |
