@@ -374,3 +374,39 @@ the placement density over the ingress drop counters, so that their long
 wires spread over more tracks, and is judged by these shares and by the
 detailed route's markers in the window.
 
+
+ECO on route-9
+--------------
+
+The ECO stage ran for the first time on a finished route, on route-9's
+finish database with the finish stage's parasitics. Its repair went as
+planned::
+
+    before the ECO:
+    slow     setup WNS  -134.8 ps, TNS -114436.6 ps, hold WNS   -0.7 ps
+    fast     setup WNS   235.4 ps, TNS       0.0 ps, hold WNS  -13.1 ps
+    worst register clock slew at the typical corner: 87.5 ps
+    electrical violations: 312
+    clock buffers upsized for slew: 27
+    repair_design: 31 slew violations, 4 cells resized, 29 buffers
+    repair_timing -setup: WNS -123.170 to -13.632 ps, 852 cells resized (692 to another threshold voltage), 420 endpoints left
+    repair_timing -hold: WNS -14.643 to +3.067 ps, 126 hold buffers
+    cells new, resized or moved: 951, nets rerouted: 2349
+
+Its detailed route then stopped in the first round::
+
+    [ERROR DRT-1231] Pin u_stats.g_space\[1\].g_entry\[63\].value\[9\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a drop-counter flop beside the new hold buffers, and
+its net was not touched. The stage now also reroutes the nets of every
+cell that lies in the same row within 0.5 um of a changed cell (6,785
+nets in all), and on DRT-1231 it rips up the nets of the cells within 1 um
+of the named pins and starts the route again, three times at most. A run
+of that stage in a scratch folder, beside the whole sign-off run, was
+killed by the kernel for memory in its first routing round. Run alone, it
+stopped on the same pin in its first attempt, routed past it in the
+second and stopped on another (``g_entry[2].value[9]/SI``), so ripping up
+neighbours one pin at a time does not converge here. The ECO therefore has
+not written a database, and signoff-9 read the finish stage's. Keeping new
+cells off the drop-counter flops' pins when they are legalized, or ripping
+up every wire over the pins the router names, are the next steps.
