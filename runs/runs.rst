@@ -234,3 +234,5 @@ Records
 * ``route.rst``: routing of cts-3 (route-1 to route-4), of cts-4 (route-5
   to route-7) and of cts-5 (route-8 and route-9), and the measures of the
   ingress spot.
+* ``signoff.rst``: the whole sign-off run on route-9's finish (signoff-9),
+  whose figures are in ``signoff.csv``.
