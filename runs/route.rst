@@ -405,8 +405,19 @@ of the named pins and starts the route again, three times at most. A run
 of that stage in a scratch folder, beside the whole sign-off run, was
 killed by the kernel for memory in its first routing round. Run alone, it
 stopped on the same pin in its first attempt, routed past it in the
-second and stopped on another (``g_entry[2].value[9]/SI``), so ripping up
-neighbours one pin at a time does not converge here. The ECO therefore has
-not written a database, and signoff-9 read the finish stage's. Keeping new
-cells off the drop-counter flops' pins when they are legalized, or ripping
-up every wire over the pins the router names, are the next steps.
+second and stopped on another (``g_entry[2].value[9]/SI``). The third
+attempt got past both, but its first round counted 82,167 violations at
+80%, as many as a detailed route from scratch (route-9's round 0: 72,707),
+so the router's first round redoes the whole design however few nets the
+ECO touched. Five rounds would take about as long as route-9's first five
+and end with thousands of markers, against the finish's 1,523. The run
+was stopped, so the ECO has not written a database, and signoff-9 read the
+finish stage's.
+
+An ECO that edits cells therefore costs a main route's first rounds here.
+The repairs it made (setup from -123.2 to -13.6 ps) belong ahead of the
+main detailed route instead, where the global stage repairs with
+global-route parasitics that read setup 114 ps better than extraction
+(-20.8 against -134.8 ps). A larger setup margin there, on the drop
+counters' clear and increment paths, is the next attempt, with the ECO
+kept to what needs no new cells.

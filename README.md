@@ -101,15 +101,17 @@ Every open item is listed in `signoff/pending`. The main ones:
   drop counters and is judged by `scripts/layer_usage.py` and the markers
   in that window. The routing, DRC and LVS misses of signoff-9 come from
   this spot.
-- The ECO stage had not completed on route-9 when this README was written.
-  Its first run stopped in detailed routing with DRT-1231 (a scan-enable
-  pin left without access beside a new hold buffer). The stage now routes
-  the nets of each changed cell's neighbours in its row again and retries
-  on DRT-1231. A second run in a scratch folder was killed by the kernel
-  for memory beside the whole sign-off run. In the first run, repair took
-  setup at SS from -123.2 to -13.6 ps with finish parasitics (852 cells
-  resized, 692 of them to another threshold voltage) and hold to +3.1 ps
-  with 126 buffers, and 27 clock buffers were upsized for slew.
+- The ECO stage has not completed on route-9. Its repair took setup at SS
+  from -123.2 to -13.6 ps with finish parasitics (852 cells resized, 692
+  of them to another threshold voltage) and hold to +3.1 ps with 126
+  buffers, and upsized 27 clock buffers for slew. Its detailed route first
+  stopped with DRT-1231 on drop-counter pins beside the new hold buffers;
+  the stage now reroutes the row neighbours of changed cells and retries
+  on that error. Past it, the router's first round counted as many
+  violations as a route from scratch (82,167 at 80%), so an ECO that adds
+  cells costs the main route's first rounds here, and the run was stopped.
+  The next attempt moves that repair ahead of the main detailed route,
+  where global-route parasitics read setup 114 ps better than extraction.
 - Clock slew after routing is 87.5 ps at TT against the tree stage's
   estimate of 65.6 ps at SS, so the tree stage's wire model is optimistic.
 - The global route of route-8 left 514 overflows in its first pass, most
