@@ -43,7 +43,7 @@ checks in `make signoff` all passed on the same database.
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | bench `workload`, 1acc437 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | `signoff --only lock,design,bench,coverage,mutants` at e8ee1c3 (with the register port reset during an access and the model fixes); 1acc437 at freeze |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | signoff-9, 59f8fea; `signoff --only lock,design,bench,coverage,mutants` at e8ee1c3; 1acc437 at freeze |
 | Setup at SS with OCV | no negative slack | -134.8 ps (u_csr.core_write to the drop counters, 3,652 endpoints) | signoff-9 on route-9's finish, 59f8fea |
 | Hold at SS, TT and FF | no negative slack | -0.7 ps SS, -8.9 ps TT, -13.1 ps FF, on scan hops between drop counters | signoff-9, 59f8fea |
 | Clock slew | at most 60 ps at TT | 87.5 ps, 73 of 15,873 clock pins over (65.6 ps at SS estimated after the tree) | signoff-9, 59f8fea |
@@ -57,8 +57,9 @@ checks in `make signoff` all passed on the same database.
 | Power | reported | 67.7 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | signoff-9, 59f8fea |
 | Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks on route-9's finish |
 | South pin order | bit for bit | matches, 407 pins | own checks on route-9's finish |
-| Scan shift | every chain flushes | 17 chains pass on the tree of cts-4 ordered by clock leaf, and on the globally placed database of CI, `scan_en` settled before every edge | `scripts/scan_shift.py` at 98c2c1e; runs/cts.rst, runs/place.rst |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | `make check-four-state`, ffec50e |
+| Scan shift | every chain flushes | 17 chains pass on route-9's final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks on route-9's finish; runs/cts.rst, runs/place.rst for earlier stages |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, 59f8fea |
+| Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
 | Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | `make check-floorplan`, place-8 |
 | Size | about 48,000 cells | 75,663 synthesized, 79,957 placed, 86,886 after the tree (cts-5), 87,569 final (route-9), at `N_PROFILES` = 4 | place-8, cts-5, route-9 |
 
