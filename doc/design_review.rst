@@ -209,3 +209,16 @@ Layout review
        counters' wiring remains open.
      - Clock tree stage of cts-5 (hold buffers and hops between clock nets
        in its report)
+   * - L3
+     - The ingress drop counters leave one window (x 15 to 45 um, y 45 to
+       75 um) where routed wire fills 68 to 79% of M3 to M5 and 63% of M7,
+       against 27% of M7 next to it. It holds no more cells or pins than its
+       neighbours, but its nets reach far, and detailed routing left 1,458
+       of route-9's 1,523 markers there after 11 rounds.
+     - serious
+     - Open. Detailed routing stops after 11 rounds so that the route
+       finishes. Holding tracks back over the window in global routing did
+       not move the demand out. A lower placement density over the
+       counters is the next attempt.
+     - ``scripts/layer_usage.py`` on route-9's finish DEF, and the router's
+       report
