@@ -210,7 +210,7 @@ Layout review
      - Clock tree stage of cts-5 (hold buffers and hops between clock nets
        in its report)
    * - L3
-     - The ingress drop counters leave one window (x 15 to 45 um, y 45 to
+     - The ingress drop counters leave a window (x 15 to 45 um, y 45 to
        75 um) where routed wire fills 68 to 79% of M3 to M5 and 63% of M7,
        against 27% of M7 next to it. It holds no more cells or pins than its
        neighbours, but its nets reach far, and detailed routing left 1,458
