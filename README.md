@@ -143,13 +143,14 @@ Every open item is listed in `signoff/pending`. The main ones:
   where the register port enters reset is taken, nor how an acknowledge
   already in the synchronizer behaves when the core enters reset. The bench
   accepts either outcome there.
-- CI builds through global placement only, and still runs over its aim
-  of 20 minutes. `.ci/run` passed in 44 minutes on a clean clone of 61f18b7
-  with an empty HOME, beside a detailed route: function checks 6 minutes,
-  synthesis 6, floorplan to scan 2, global placement 25, early sign-off 2
-  and the project checks 7. In that global placement the routability mode
-  ran six rounds without lowering its congestion estimate and went back to
-  its first, so most of those 25 minutes bought nothing.
+- CI builds through global placement only, and runs just over its aim of
+  20 minutes. `.ci/run` passed in 23 minutes on a clean clone of c00b671
+  with an empty HOME on an otherwise idle machine: function checks 2
+  minutes, synthesis 3, floorplan to scan 1, global placement 14, early
+  sign-off 1 and the project checks 2 (44 minutes at 61f18b7 beside a
+  detailed route). In that global placement the routability mode ran six
+  rounds without lowering its congestion estimate and went back to its
+  first, so most of its time bought nothing.
 - `make signoff` has not yet been run from a clean checkout. Each stage
   has run from `make` on committed files (route-9 and its finish from
   9b7360d and ecd21e8), but never all of them in one go, which takes
