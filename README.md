@@ -150,7 +150,8 @@ Every open item is listed in `signoff/pending`. The main ones:
   sign-off 1 and the project checks 2 (44 minutes at 61f18b7 beside a
   detailed route). In that global placement the routability mode ran six
   rounds without lowering its congestion estimate and went back to its
-  first, so most of its time bought nothing.
+  first, but a trial without it still took 12.5 minutes, so the two
+  timing-driven passes, not the routability rounds, take most of the time.
 - `make signoff` has not yet been run from a clean checkout. Each stage
   has run from `make` on committed files (route-9 and its finish from
   9b7360d and ecd21e8), but never all of them in one go, which takes
