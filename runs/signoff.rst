@@ -6,8 +6,9 @@ signoff-9: whole run on route-9's finish
 
 ``signoff run signoff/afc_engine.toml --record`` ran whole, in both modes
 and at every corner, on the finish stage's database of route-9 (detailed
-route capped at 11 rounds, no ECO), started at 59f8fea after the project's
-own checks of ``make signoff``, all of which passed:
+route capped at 11 rounds, no ECO), started at 59f8fea. The project's own
+checks ran before it by hand, with the commands that ``make signoff`` runs,
+because that target would have run the ECO stage first. All of them passed:
 
 =============================  ===================================================
 Own check                      Result on route-9's finish

@@ -37,7 +37,8 @@ among them bench, coverage, mutants, equiv, rtl, gatesim, crossings, grid,
 macros, placement, power and ir. Routing (1,515 markers), DRC (59 markers
 of 7 rules in the 62 windows the deck read), LVS (101 shorts), slack,
 clock slew and data slew stay open in `signoff/pending`. The project's own
-checks in `make signoff` all passed on the same database.
+checks, run by hand with the commands of `make signoff`, all passed on the
+same database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
