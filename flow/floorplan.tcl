@@ -83,6 +83,7 @@ set channel 24.0
 set upper_y [expr {$core_top - $macro_height}]
 set pairs [list {ing e0 d0} {ing e1 d1} {egr e0 d0} {egr e1 d1}]
 set index 0
+set previous_right ""
 foreach pair $pairs {
     lassign $pair space enqueue dequeue
     set centre [expr {$margin + (2 * $index + 1) * $core_width / 8.0}]
@@ -100,6 +101,17 @@ foreach pair $pairs {
     set mouth_y [expr {$upper_y - 2.0}]
     create_blockage -region [list [expr {$left_x + $macro_width + 2.0}] [expr {$mouth_y - 4.0}] \
                                   [expr {$right_x - 2.0}] [expr {$mouth_y + 2.0}]] -soft
+
+    # Keep every cell out of the gap between this pair and the one before it
+    # Over a register file only M6 runs east and west, so a cell in the 12 um gap that serves logic in a channel
+    # sends its wires over a register file on M6. route-10 put egress drop counters in the gap between the two egress
+    # pairs, with their flops in the channel: 394 M6 wires crossed the first egress dequeue copy, against 340 over
+    # the ingress one, whose gap the placer had left empty, and 749 of the global router's 779 overflow markers lay
+    # at the egress pairs. The blockage is hard, so that clock and repair buffers stay out of the gap too.
+    if {$previous_right ne ""} {
+        create_blockage -region [list $previous_right $upper_y $left_x $core_top]
+    }
+    set previous_right [expr {$right_x + $macro_width}]
     incr index
 }
 
