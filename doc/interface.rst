@@ -468,6 +468,12 @@ The registers use the synchronized reset synchronously.
   acknowledge. A write that the core had performed stays, and the core
   keeps processing descriptors throughout. Requests are ignored until the
   register port leaves reset.
+* Both resets are asynchronous to the other domain, so two cases at a reset
+  edge have either outcome, and a host must not depend on one. A request
+  raised at the edge where the register port enters reset may be taken by
+  the core or not. An acknowledge already in the register port's
+  synchronizer when the core enters reset may reach ``csr_ack`` before it
+  falls, or not at all.
 
 ``dec_ready`` is a register loaded with the inverse of the core's internal
 reset, so it rises one cycle after the core leaves reset. The input
