@@ -84,6 +84,7 @@ set upper_y [expr {$core_top - $macro_height}]
 set pairs [list {ing e0 d0} {ing e1 d1} {egr e0 d0} {egr e1 d1}]
 set index 0
 set previous_right ""
+set gaps {}
 foreach pair $pairs {
     lassign $pair space enqueue dequeue
     set centre [expr {$margin + (2 * $index + 1) * $core_width / 8.0}]
@@ -102,14 +103,9 @@ foreach pair $pairs {
     create_blockage -region [list [expr {$left_x + $macro_width + 2.0}] [expr {$mouth_y - 4.0}] \
                                   [expr {$right_x - 2.0}] [expr {$mouth_y + 2.0}]] -soft
 
-    # Keep every cell out of the gap between this pair and the one before it
-    # Over a register file only M6 runs east and west, so a cell in the 12 um gap that serves logic in a channel
-    # sends its wires over a register file on M6. route-10 put egress drop counters in the gap between the two egress
-    # pairs, with their flops in the channel: 394 M6 wires crossed the first egress dequeue copy, against 340 over
-    # the ingress one, whose gap the placer had left empty, and 749 of the global router's 779 overflow markers lay
-    # at the egress pairs. The blockage is hard, so that clock and repair buffers stay out of the gap too.
+    # Note the gap between this pair and the one before it, whose rows are removed after the taps
     if {$previous_right ne ""} {
-        create_blockage -region [list $previous_right $upper_y $left_x $core_top]
+        lappend gaps [list $previous_right $left_x]
     }
     set previous_right [expr {$right_x + $macro_width}]
     incr index
@@ -122,11 +118,51 @@ tapcell -distance 25 \
     -halo_width_x 2 \
     -halo_width_y 2
 
+# Remove the rows in the gaps between neighbouring pairs, with their taps and end caps
+# Over a register file only M6 runs east and west, so a cell in the 12 um gap that serves logic in a channel
+# sends its wires over a register file on M6. route-10 put egress drop counters in the gap between the two egress
+# pairs, with their flops in the channel: 394 M6 wires crossed the first egress dequeue copy, against 340 over
+# the ingress one, whose gap the placer had left empty, and 749 of the global router's 779 overflow markers lay
+# at the egress pairs. Without rows no cell, clock buffer or repair buffer can stand there. A hard blockage would
+# do the same for the placer, but the gap's own taps and end caps would then stand in it and fail legality.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set removed_rows {}
+foreach gap $gaps {
+    lassign [lmap value $gap {expr {round($value * $dbu)}}] gap_x0 gap_x1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1 && [$box yMax] > round(($upper_y - 2.0) * $dbu)} {
+            lappend removed_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbRow_destroy $row
+        }
+    }
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    foreach row $removed_rows {
+        lassign $row x0 y0 x1 y1
+        if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+            odb::dbInst_destroy $inst
+            incr removed_cells
+            break
+        }
+    }
+}
+if {[llength $gaps] != 3 || [llength $removed_rows] == 0} {
+    error "floorplan: expected rows to remove in 3 gaps, found [llength $gaps] gaps and [llength $removed_rows] rows"
+}
+
 # Record the floorplan
 write_db $results/2_1_floorplan.odb
 set report [open $reports/2_1_floorplan.rpt w]
 report_line $report [format "synthesized cell area with scan flops: %.1f um2" $cell_area]
 report_line $report [format "register file area: %.1f um2" $macro_area]
+report_line $report "rows removed in the gaps between register file pairs: [llength $removed_rows], with $removed_cells taps and end caps"
 report_line $report [format "die: %.3f x %.3f um, core: %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 report_line $report [format "starting utilization: %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 foreach inst $macros {
