@@ -208,3 +208,22 @@ hold at FF             +1.9 ps      -7.1 ps
 worst clock slew (SS)  65.6 ps      77.9 ps
 chain wire (um)        54,942       53,801
 =====================  ===========  ===========
+
+cts-7: the tree on place-10
+---------------------------
+
+cts-7 is the clock tree stage of ``make signoff`` at 894b199 in a fresh
+clone, on place-10 (``place.rst``). It split 108 leaf nets for slew
+(cts-6: 148)::
+
+    before repair:
+    slow     setup WNS  -211.0 ps, TNS  -92241.1 ps, hold WNS  -56.6 ps
+    slow     clk_core 15790 registers, arrival 299.2 to 371.7 ps, mean 340.8 ps, worst slew 69.5 ps
+    after repair:
+    slow     setup WNS   -14.1 ps, TNS   -1073.4 ps, hold WNS    6.5 ps
+    fast     setup WNS   247.9 ps, TNS       0.0 ps, hold WNS   -6.4 ps
+    slow     clk_core 15790 registers, arrival 297.3 to 368.4 ps, mean 338.6 ps, worst slew 62.4 ps
+    standard cells: 89806, cell area: 14619.6 um2, utilization with taps and macros: 62.7%
+
+The worst clock slew at SS fell from 77.9 ps (cts-6) to 62.4 ps, and the
+port registers lie within 15.1 ps of the mean at SS.

@@ -191,3 +191,26 @@ x 10-50, y 40-80, the blockage 61.1%        44.3%
 x 60-90, y 45-75, east of it   63.7%        64.8%
 x 0-60, y 30-90, around it     59.4%        52.0%
 =============================  ===========  ===========
+
+place-10: no rows in the gaps between register file pairs
+---------------------------------------------------------
+
+route-10 left 749 of its 779 global-route overflow markers at the egress
+pairs, and ``scripts/macro_crossings.py`` on its finish DEF found 394 M6
+wires crossing the first egress dequeue copy (x = 150 um, y 98 to 132 um)
+against 340 over the ingress one: drop-counter logic of the egress space
+stood in the 12 um gap between the two egress pairs, with its flops in the
+channel, so its wires ran over a register file, where only M6 runs east and
+west. The floorplan stage now removes the rows in the three gaps between
+neighbouring pairs (396 rows, with their 792 end caps), so no cell, clock
+buffer or repair buffer stands there. A first try with a hard blockage
+failed legality at placement (DPL-0033), because the gaps' own end caps
+stood in it.
+
+place-10 is the placement stage of ``make signoff`` at 894b199 in a fresh
+clone. Setup at placement ended at +1.7 ps (place-9: -0.5 ps), on an egress
+admission count; the placed design has 83,561 cells without taps
+(13,412 um2). The placer's last routability estimate fell from 1,208
+overflowed tiles (total 68.2) in place-9 to 508 (26.0). Cell area in 10 um
+bins of the band beside the register files (y 100 to 130 um) is unchanged
+in the channels (38 to 67%) and nil in the gaps.
