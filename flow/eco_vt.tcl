@@ -37,15 +37,15 @@ repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -skip_pin
 # Slow the launching cells of hold misses down by one flavour where setup allows
 # A hold miss here is a scan hop or a short path between drop counters, and its launching flop is its only cell. Each
 # cell on the path goes one flavour slower (SL, then L, then R) and keeps the change only if its own setup slack at
-# the slow corner stays above 5 ps and the endpoint's hold slack rises. Hold is taken to 2 ps, because a first trial
-# to 0 ps on route-10 ended at 0.0 ps, with no room for the few hundredths of a picosecond between this extraction and
-# sign-off's.
+# the slow corner stays above 5 ps and the endpoint's hold slack rises. Hold is taken to 5 ps: a first trial to 0 ps on
+# route-10 ended at 0.0 ps, and with a target of 2 ps route-11 ended at +2.2 ps at FF on this extraction while
+# sign-off's own read -0.4 ps on the same endpoint (a scan hop), a gap of 2.6 ps.
 set slower {SL L L R}
 set handle [open build/celllist/dont_use.txt]
 set banned [lmap name [split [string trim [read $handle]] "\n"] {list $name 1}]
 close $handle
 set banned [concat {*}$banned]
-set hold_margin 2.0
+set hold_margin 5.0
 set hold_swaps 0
 for {set pass 1} {$pass <= 5} {incr pass} {
     # Read every path before the first swap, which frees the path objects but not the pins and cells
