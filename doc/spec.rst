@@ -341,9 +341,9 @@ halo, and a soft blockage keeps the placer out of each channel mouth.
 
 The macros block M1 to M4 over their area, so horizontal wires cross them
 on M6 alone. In one row the blocked band is one macro tall (33.6 um), and
-horizontal traffic below it has every layer. A hard blockage keeps every
-cell out of the 12 um gaps between neighbouring pairs, so that no logic
-there is wired to a channel over a macro.
+horizontal traffic below it has every layer. The 12 um gaps between
+neighbouring pairs have no rows, so that no cell stands there to be wired
+to a channel over a macro.
 
 Throughput
 ----------

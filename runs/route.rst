@@ -547,3 +547,45 @@ and shared-room registers of the two admission units) and two buffers
 A first run of that trial stopped with a Tcl error on a line that had no
 fault, because the script was being rewritten while the tool read it. Run
 again unchanged, it passed.
+
+route-11: routing of cts-7, without rows in the gaps
+----------------------------------------------------
+
+route-11 is the routing and finish of ``make signoff`` at 894b199 in a
+fresh clone, on cts-7 (``cts.rst``), whose placement has no rows in the
+gaps between register file pairs (``place.rst``, place-10). The first pass
+of global routing left 776 overflow and 415 markers, against route-10's
+1,283 and 779. The egress pairs are now nearly clean (13 markers); the
+congestion moved to the second ingress pair, over and beside the register
+file ``ing e1`` (x 60 to 70 um) from y 80 to 140 um: 167, 83 and 70
+markers in the 20 um bins at (60, 100), (60, 120) and (60, 80) um, and 44
+at (40, 120). By layer: M4 443, M6 212, M2 109 overflowed edges. The
+nets there are mostly repair buffers' nets, the ingress dequeue copy's
+data (``ing_d0_data``) and the drop counters' load and gated clock nets.
+After the two repair rounds setup at SS was -11.1 ps (route-10: -27.3)
+and hold +18.0 ps at SS and +5.0 ps at FF; no antenna violation was found.
+
+The detailed route ran 11 rounds in 1 h 29 min, with a peak of 36 GB::
+
+    round     0       1       2      3      4    5    6    7    8    9   10   11
+    markers  66,038  24,297  22,982  3,667  1,438  935  565  555  380  327  206  130
+
+It ended with 130 markers, against route-10's 50, so the route was still
+converging when the cap stopped it. The finish stage then read::
+
+    slow     setup WNS    17.8 ps, hold WNS   13.3 ps
+    typical  setup WNS   251.9 ps, hold WNS    5.6 ps
+    fast     setup WNS   326.4 ps, hold WNS   -0.1 ps
+    typical  worst register clock slew 64.3 ps
+
+The port registers lie 21.1 ps at SS from the mean arrival. The ECO's
+flavour swaps (target 2 ps) made 6 swaps for hold and took FF hold to
++2.2 ps on the finish stage's extraction; sign-off's own extraction then
+read -0.4 ps at FF on one scan hop (signoff-12, ``signoff.rst``). The
+target is now 5 ps.
+
+``scripts/macro_crossings.py`` on route-10's finish DEF counted the routed
+M6 wires crossing the register file columns: 340 at x = 45 um (ingress),
+375 at 117 um, 394 at 150 um and 395 at 170 um. Over a register file only
+M6 runs east and west below the power layers, so each column of files is
+a wall that only that layer crosses.

@@ -1,6 +1,33 @@
 Sign-off runs
 =============
 
+signoff-12: make signoff from a clean checkout
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran at 894b199 in a fresh clone
+with an empty build folder, through place-10, cts-7, route-11 and its
+finish and ECO swaps (``place.rst``, ``cts.rst``, ``route.rst``), the own
+checks and ``signoff run`` whole, in 233 minutes (make exit status 2). A
+first attempt had stopped at placement (DPL-0033, the hard blockage of
+92a1739); the second continued from its synthesis in the same build.
+Its build folder, and with it the ``signoff.csv`` that ``--record`` wrote
+in the clone, were lost with the machine before they were copied, so the
+figures below are those read off its log at the time.
+
+The verdict was SIGNOFF FAIL. Passed: size, placement, structure, grid,
+design, bench, crossings, equiv, coverage, macros, electrical, parasitics,
+corners, gatesim, mutants, power, rtl, ir, exceptions, constrained and sdc.
+DRC failed only because its pending row had nothing left to cover: the
+deck found no judged marker in the windows it read. Failed: slack, on
+hold at FF by 0.4 ps at one endpoint in both modes, ``scan_in[2]`` to
+``u_egr_pool.port_occupancy[291]$_DFF_P_/SI``. Open: LVS (24 shorts,
+among them supply shorts and ``ing_d0_data[59]``), clocks (64.3 ps at TT
+on 3 of 15,873 register clock pins, on ``u_stats.g_space[0].g_entry[56]``)
+and routing (4 of 26 items passed; router markers such as a V5 cut short
+at (69.3, 108.2) um, over the second ingress pair). The own checks all
+ran; the scan shift passed on 17 chains, and the other checks' results
+were not copied from the log before it was lost.
+
 signoff-11: whole run after the ECO's flavour swaps
 ---------------------------------------------------
 
