@@ -33,7 +33,15 @@ counters, where route-9 had left 1,458 of its 1,523 router markers.
 route-10 finished its detailed route in 1 h 24 min with 50 markers, none
 in that spot, and met setup at every corner after extraction.
 
-The last whole sign-off run (signoff-11, `runs/signoff.rst`) read the
+`make signoff` from a clean checkout at 894b199 (signoff-12,
+`runs/signoff.rst`) routed with no rows in the gaps between register file
+pairs (route-11) and failed on hold at FF by 0.4 ps at one scan hop, with
+routing (130 router markers, now at the second ingress pair), LVS (24
+shorts) and clock slew (64.3 ps at TT on 3 pins) open; DRC's deck found
+no judged marker. The table below still gives signoff-11's figures, whose
+record file survives.
+
+The last whole sign-off run before it (signoff-11) read the
 final database after the ECO's flavour swaps (`make eco`, swaps only),
 started at dc6aaa0. Twenty-three groups pass, among them slack (setup and
 hold in both modes at every corner), electrical, bench, coverage, mutants,
@@ -96,12 +104,15 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- The egress channel. route-10's global route overflowed by 1,283 in its
-  first pass, 749 of its 779 markers at the egress drop counters and the
-  register files' channel (x 100 to 180 um, y 80 to 140 um), and 49 of the
-  detailed route's 50 markers lie there. They give the routing, DRC and
-  LVS misses of signoff-10. The partial blockage that cleared the ingress
-  spot is the fix to try there.
+- The second ingress pair. With no rows in the gaps between register file
+  pairs (894b199), route-11's global route overflowed by 776 in its first
+  pass (route-10: 1,283), the egress pairs nearly clean (13 markers), and
+  most of its 415 markers over and beside the register file `ing e1`
+  (x 40 to 70 um, y 80 to 140 um) on M4 and M6. The detailed route ended
+  its capped 11 rounds with 130 markers, still falling, and they give the
+  routing and LVS misses of signoff-12. Over a column of register files
+  only M6 runs east and west below the power layers
+  (`scripts/macro_crossings.py`, `runs/route.rst`).
 - The ECO stage's cell edits do not route. On route-10 they split 21 clock
   leaf nets, upsized 6 clock buffers and added 75 hold buffers, and the
   detailed route of the 796 nets they touched stalled at about 5,600
@@ -140,10 +151,6 @@ Every open item is listed in `signoff/pending`. The main ones:
   all twelve bench runs of `design.json` pass (`scripts/bench_profiles.sh`
   at ecd2e52, 12 minutes), without coverage, mutants or gate-level
   simulation.
-- The specification does not say whether a request raised at the edge
-  where the register port enters reset is taken, nor how an acknowledge
-  already in the synchronizer behaves when the core enters reset. The bench
-  accepts either outcome there.
 - CI builds through global placement only, and runs over its aim of 20
   minutes. `.ci/run` passed in 29 minutes on a clean clone of 8e8e2a6 with
   an empty HOME on an otherwise idle machine (function checks 2 minutes,
@@ -151,10 +158,10 @@ Every open item is listed in `signoff/pending`. The main ones:
   and the project checks 4), against 23 minutes at c00b671. The partial
   blockage and the fitted wire values made the global placement 3 minutes
   longer, and its two timing-driven passes take most of that stage.
-- `make signoff` has not yet been run from a clean checkout. Each stage
-  has run from `make` on committed files (place-9 to route-10 and its
-  finish from 1165ff9 to 8f85b0e), but never all of them in one go, which
-  takes about four hours here now.
+- `make signoff` ran from a clean checkout at 894b199 in 233 minutes
+  (signoff-12, `runs/signoff.rst`). Its build and record file were lost
+  with the machine before they were copied; its figures are those read off
+  its log.
 
 ## Tools
 
