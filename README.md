@@ -151,13 +151,12 @@ Every open item is listed in `signoff/pending`. The main ones:
   all twelve bench runs of `design.json` pass (`scripts/bench_profiles.sh`
   at ecd2e52, 12 minutes), without coverage, mutants or gate-level
   simulation.
-- CI builds through global placement only, and runs over its aim of 20
-  minutes. `.ci/run` passed in 29 minutes on a clean clone of 8e8e2a6 with
-  an empty HOME on an otherwise idle machine (function checks 2 minutes,
-  synthesis 3, floorplan to scan 1, global placement 17, early sign-off 2
-  and the project checks 4), against 23 minutes at c00b671. The partial
-  blockage and the fitted wire values made the global placement 3 minutes
-  longer, and its two timing-driven passes take most of that stage.
+- CI builds through global placement only, and runs just over its aim of
+  20 minutes. `.ci/run` passed in 20 min 17 s on a clean clone of 1a6b573
+  with an empty HOME (PATH, `FLOW_HOME` and `PYTHON_EXE` kept), started
+  beside a `make signoff` of 8 threads on the same 15 cores, with the
+  function sign-off and the four-state simulation run beside its flow
+  (29 minutes at 8e8e2a6, where they ran ahead of it).
 - `make signoff` ran from a clean checkout at 894b199 in 233 minutes
   (signoff-12, `runs/signoff.rst`). Its build and record file were lost
   with the machine before they were copied; its figures are those read off
