@@ -152,7 +152,7 @@ Every open item is listed in `signoff/pending`. The main ones:
   at ecd2e52, 12 minutes), without coverage, mutants or gate-level
   simulation.
 - CI builds through global placement only, and runs just over its aim of
-  20 minutes. `.ci/run` passed in 20 min 17 s on a clean clone of 1a6b573
+  20 minutes. `.ci/run` passed in 20 min 17 s on a clean clone of f808d9c
   with an empty HOME (PATH, `FLOW_HOME` and `PYTHON_EXE` kept), started
   beside a `make signoff` of 8 threads on the same 15 cores, with the
   function sign-off and the four-state simulation run beside its flow
