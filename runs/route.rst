@@ -589,3 +589,32 @@ M6 wires crossing the register file columns: 340 at x = 45 um (ingress),
 375 at 117 um, 394 at 150 um and 395 at 170 um. Over a register file only
 M6 runs east and west below the power layers, so each column of files is
 a wall that only that layer crosses.
+
+The second ingress pair's wall
+------------------------------
+
+``scripts/gap_nets.tcl`` counts the nets whose pins lie on both sides of a
+gap between register file pairs and all inside the register files' band
+(y 96.2 um and up), which can be routed only over a register file, on M6,
+or around the band. On cts-7's database (``make signoff`` at f808d9c in a
+clean clone, which repeated place-10, cts-7 and route-11's global route
+figure for figure)::
+
+    gap x  48.9 to  60.9 um (ingress d0 to ingress e1): 464 nets
+    gap x 101.6 to 113.1 um (ingress d1 to egress e0):   94 nets
+    gap x 153.8 to 165.8 um (egress d0 to egress e1):   233 nets
+
+At both spaces about 200 of these nets are the tables' own buses, which
+the pairing makes cross: the enqueue copy ``e1`` and the dequeue copy
+``d0`` are each written from the other channel (120 nets join ingress
+``d0``, 114 and 93 join egress ``e1`` and ``d0``), and the dequeue
+writeback row feeds the other port's bypass (37 ingress, 34 egress). The
+ingress gap carries about 230 nets more, which join unnamed adder and
+compare logic (MAJx2 70, OA211x2 88, AO21x1 195 against 133, AND2, NOR2,
+OA21) and repair buffers (157 BUFx2 against 88): logic of the ingress
+front and admission units placed in both channels. Both channels are
+about half full of cells (47% and 54% of the band's area in the ingress
+channels, 50% and 46% at egress), and 234 drop-counter flops also stand in
+the second ingress channel. The next change to try is to keep that
+logic on one side of the wall, or below the band, where every layer runs
+east and west; it has not been tried.
