@@ -569,6 +569,11 @@ The detailed route ran 11 rounds in 1 h 29 min, with a peak of 36 GB::
 
     round     0       1       2      3      4    5    6    7    8    9   10   11
     markers  66,038  24,297  22,982  3,667  1,438  935  565  555  380  327  206  130
+    minutes    15.2    16.1    14.5    9.8    3.3  2.2  1.9  1.7  3.7  3.3  6.0  9.7
+
+The round times are those of its repeat in ``make signoff`` at f808d9c,
+which gave the same markers in every round. The last rounds grow slower
+again, as in route-7, on the crowded second ingress pair.
 
 It ended with 130 markers, against route-10's 50, so the route was still
 converging when the cap stopped it. The finish stage then read::
