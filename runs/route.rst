@@ -623,3 +623,33 @@ channels, 50% and 46% at egress), and 234 drop-counter flops also stand in
 the second ingress channel. The next change to try is to keep that
 logic on one side of the wall, or below the band, where every layer runs
 east and west; it has not been tried.
+
+eco-11: hold to 5 ps by flavour swaps
+-------------------------------------
+
+``make signoff`` at f808d9c in a clean clone repeated route-11 and its
+finish figure for figure (the same 130 markers, setup +17.8 ps at SS and
+hold -0.1 ps at FF on the finish stage's extraction). Its ECO stage, with
+the swaps' hold target raised from 2 to 5 ps, made 79 swaps, all for hold,
+and no other edit (``make eco`` with ``ECO_CELLS=0``)::
+
+    before the swaps, with the finish stage's parasitics:
+    slow     setup WNS    17.8 ps, TNS       0.0 ps, hold WNS   13.3 ps
+    fast     setup WNS   326.4 ps, TNS       0.0 ps, hold WNS   -0.1 ps
+    flavour swaps for hold: 79
+    after the swaps:
+    slow     setup WNS    14.2 ps, TNS       0.0 ps, hold WNS   18.1 ps
+    fast     setup WNS   326.4 ps, TNS       0.0 ps, hold WNS    5.0 ps
+
+Sign-off's own extraction then read +4.1 ps at FF (signoff-13), 0.9 ps
+below the stage's figure; with the target at 2 ps (signoff-12) it had read
+-0.4 ps against +2.2. The worst register clock slew at TT stays 64.3 ps
+on the leaf net of ``u_stats.g_space[0].g_entry[56]``, which no swap
+touches: the tree's buffers stay LVT, as the clock tree's plan asks.
+
+The 130 markers that sign-off reads (``signoff.rst``) lie at x 67.0 to
+69.4 um, y 86 to 108 um: on the east edge of the register file ``ing e1``
+(x 60.9 to 69.3 um), where its pins face the second ingress channel, and
+just below its lower corner. Most are end-of-line and cut-spacing rules on
+M2 to M5 between repair-buffer nets, the ingress read data
+(``ing_d0_data``) and drop-counter gated clocks.

@@ -257,6 +257,50 @@ Cells are standard cells without taps and fill.
      - +2.1 (FF, sign-off)
      - 1,283
      - 52 router markers
+   * - place-10
+     - place-9's flow with no rows in the gaps between register file pairs; make signoff at 894b199 and again at f808d9c, clean clones
+     - placed
+     - 75,663
+     - 83,561
+     - 13,412
+     - +1.7
+     - 0
+     - +8.7 (ideal)
+     - 0
+     - not run
+   * - cts-7
+     - place-10, clock tree stage of the same runs
+     - clock tree, chains by clock leaf, repaired
+     - 75,663
+     - 89,806
+     - 14,620
+     - -14.1
+     - -1,073
+     - -6.4 (FF)
+     - not run
+     - not run
+   * - route-11
+     - cts-7, route and finish stages of the same runs
+     - detailed route of 11 rounds, finished
+     - 75,663
+     - 90,864 (finish)
+     - 14,725 (finish)
+     - +17.8 (extracted)
+     - 0
+     - -0.1 (FF, extracted)
+     - 776
+     - 130 router markers
+   * - eco-11
+     - route-11's finish, make eco ECO_CELLS=0 within make signoff at f808d9c
+     - 79 flavour swaps for hold to 5 ps, no routing; signoff-13 and signoff-14 read it
+     - 75,655
+     - 90,864
+     - 14,725
+     - +14.2 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 776
+     - 130 router markers
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
@@ -271,12 +315,14 @@ Records
 * ``size.rst``: the cell count against the plan, and the mux rewrites that
   cut it (place-1 to place-4).
 * ``place.rst``: the placed design, worst paths and congestion (place-3 to
-  place-7).
+  place-10).
 * ``cts.rst``: the clock tree on place-5, stopped during repair (cts-1),
   on place-7 (cts-2 and cts-3) and on place-8 (cts-4, and cts-5 with the
-  chains ordered by clock leaf).
+  chains ordered by clock leaf), on place-9 (cts-6) and on place-10
+  (cts-7).
 * ``route.rst``: routing of cts-3 (route-1 to route-4), of cts-4 (route-5
-  to route-7) and of cts-5 (route-8 and route-9), and the measures of the
-  ingress spot.
-* ``signoff.rst``: the whole sign-off run on route-9's finish (signoff-9),
-  whose figures are in ``signoff.csv``.
+  to route-7), of cts-5 (route-8 and route-9), of cts-6 (route-10) and of
+  cts-7 (route-11), the measures of the ingress spot and of the second
+  ingress pair's wall, and the ECO's swaps.
+* ``signoff.rst``: the whole sign-off runs from signoff-9 on; the newest
+  one's figures are in ``signoff.csv``.
