@@ -647,9 +647,12 @@ below the stage's figure; with the target at 2 ps (signoff-12) it had read
 on the leaf net of ``u_stats.g_space[0].g_entry[56]``, which no swap
 touches: the tree's buffers stay LVT, as the clock tree's plan asks.
 
-The 130 markers that sign-off reads (``signoff.rst``) lie at x 67.0 to
-69.4 um, y 86 to 108 um: on the east edge of the register file ``ing e1``
-(x 60.9 to 69.3 um), where its pins face the second ingress channel, and
-just below its lower corner. Most are end-of-line and cut-spacing rules on
-M2 to M5 between repair-buffer nets, the ingress read data
-(``ing_d0_data``) and drop-counter gated clocks.
+The 130 markers that sign-off reads (``signoff.rst``) lie in x 56.7 to
+69.4 um, y 63 to 108 um, 126 of them in x 60 to 70 um, y 80 to 110 um:
+under the lower east corner of the register file ``ing e1`` (x 60.9 to
+69.3 um, from y 97.4 um up), whose pins face the second ingress channel,
+and along that edge. By kind: 46 shorts (M6 15, M4 14, M2 9, M3 6, M5 2),
+42 end-of-line rules on M2 to M6, 27 metal spacing on M2 to M5, and 7 cut
+rules on V3 to V5; 32 of them name a supply net. The nets are mostly
+repair buffers', the ingress read data (``ing_d0_data``) and drop-counter
+gated clocks.
