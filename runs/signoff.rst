@@ -1,6 +1,59 @@
 Sign-off runs
 =============
 
+signoff-13: make signoff from a clean checkout at f808d9c
+---------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran at f808d9c in a fresh clone
+whose ``build`` was an empty folder, from the cell list and synthesis to
+the GDS, the views, the own checks and ``signoff run`` whole, in 220
+minutes (make exit status 2). It repeated place-10, cts-7 and route-11
+figure for figure, and its ECO stage made 79 flavour swaps for hold
+(eco-11, ``route.rst``). The own checks all passed::
+
+    check_masters: build/flow/results/1_synth.v: 75663 instances, 0 on banned masters
+    check_masters: build/flow/final/afc_engine.v: 90872 instances, 0 on banned masters
+    check_masters: build/flow/final/afc_engine.odb: 379789 instances, 0 on banned masters
+    check_slvt: build/flow/results/1_synth.v: 11555 of 75655 cells SLVT, 15.3% (limit 32%) PASS
+    check_slvt: build/flow/final/afc_engine.odb: 11919 of 90864 cells SLVT, 13.1% (limit 32%) PASS
+    check_south_pins: PASS: 407 pins in order
+    check_floorplan: PASS
+    four_state: PASS, 60545 checks (each of two runs)
+    scan_shift: PASS, 17 chains
+
+Sign-off passed 23 groups, slack among them: setup and hold are met in
+both modes at every corner by sign-off's own extraction::
+
+    setup/func/SS  +14.2 ps  u_stats.g_space[0].increment[52]$_SDFF_PN0_/QN to u_stats.g_space[0].g_entry[54].value[3]$_DFF_P_/D
+    setup/func/TT  +302.4 ps, setup/func/FF +412.2 ps
+    setup/shift    +744.8 ps SS, +854.0 ps TT, +911.6 ps FF
+    hold/func/SS   +16.4 ps  scan_in[14] to u_stats.g_space[0].g_entry[100].value[23]$_DFF_P_/SI
+    hold/func/TT   +9.5 ps   u_stats.g_space[0].increment[71]$_SDFF_PN0_/QN to u_stats.g_space[0].increment[40]$_SDFF_PN0_/SI
+    hold/func/FF   +4.1 ps   scan_in[2] to u_egr_pool.port_occupancy[291]$_DFF_P_/SI
+    hold/shift     as in func at every corner
+
+Electrical passed with no pin over its limit (worst slew 316 ps against
+320 at SS), the port registers lie within 28.1 ps of the mean at SS
+(limit 57.1), power is 67.95 mW at TT on the workload (macros 50.0, clock
+7.4, leakage 1.3), and static IR drop 2.39% on VDD (16.7 mV, at the
+register file ``egr e1``) and 2.17% on VSS. The DRC deck ran 258 rules
+on 62 of the die's 308 windows and found no judged marker (49,167 markers
+of 15 rules that stock blocks also break are not judged); the group
+failed only because its row on the pending list, as it stood at
+f808d9c, had nothing left to cover. The kit has no antenna rules. The
+lock was not compared, since the clone stood where the locked limits
+could not be found (signoff-14 compared it). Open::
+
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 24 shorts: VDD to _032858_ to _032991_ to _038288_, VSS to _010499_ to _057328_ to net16543, ...
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 64.339 ps (at most 60), u_stats.g_space[0].g_entry[56].value[31]$_DFF_P_/CLK; 3 of 15873 pins over
+    OPEN  routing      4 of 26 items passed
+            130 router markers, all at the register file ing e1 (route.rst)
+    SIGNOFF FAIL afc_engine (not signed off): 23 passed; failed: drc; open: routing, lvs, clocks
+
+The layout picture is ``runs/route11.png``.
+
 signoff-12: make signoff from a clean checkout
 ----------------------------------------------
 
