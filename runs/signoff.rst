@@ -49,7 +49,7 @@ could not be found (signoff-14 compared it). Open::
     OPEN  clocks       14 of 16 items passed
             fail slew/func/TT: 64.339 ps (at most 60), u_stats.g_space[0].g_entry[56].value[31]$_DFF_P_/CLK; 3 of 15873 pins over
     OPEN  routing      4 of 26 items passed
-            130 router markers, all at the register file ing e1 (route.rst)
+            130 router markers, 126 of them at the register file ing e1 (route.rst)
     SIGNOFF FAIL afc_engine (not signed off): 23 passed; failed: drc; open: routing, lvs, clocks
 
 The layout picture is ``runs/route11.png``.
