@@ -1,6 +1,19 @@
 Sign-off runs
 =============
 
+signoff-14: whole run with the pending list brought up to date
+--------------------------------------------------------------
+
+``signoff run signoff/afc_engine.toml --record`` ran whole again on
+signoff-13's database, started at 26d92a8, whose flow files equal
+f808d9c's and whose pending list has no DRC row and describes route-11.
+The locked limits were compared and passed. Every figure equals
+signoff-13's, and the verdict is::
+
+    SIGNOFF OPEN afc_engine (not signed off): 25 passed; open: routing, lvs, clocks
+
+The figures are in ``signoff.csv``.
+
 signoff-13: make signoff from a clean checkout at f808d9c
 ---------------------------------------------------------
 

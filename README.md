@@ -23,72 +23,60 @@ size, and the RTL is frozen.
 
 The plan's floorplan, two 2 x 2 clusters of register files, could not be
 routed on M1 to M7 (route-4, `runs/route.rst`). The register files now
-stand in one row of four facing pairs along the north edge (place-8), and
-the scan chains are ordered by clock leaf after the tree (cts-5). Two
-changes then closed setup and the ingress spot (route-10). Every stage
-estimates wires with the capacitance and resistance per um fitted to
-route-9's extraction, which were 20 to 73% above the platform's, and
-global placement holds 30% of the sites back over the ingress drop
-counters, where route-9 had left 1,458 of its 1,523 router markers.
-route-10 finished its detailed route in 1 h 24 min with 50 markers, none
-in that spot, and met setup at every corner after extraction.
+stand in one row of four facing pairs along the north edge, with no rows
+in the 12 um gaps between pairs, and the scan chains are ordered by clock
+leaf after the tree. Every stage estimates wires with the capacitance and
+resistance per um fitted to an earlier run's extraction, and global
+placement holds 30% of the sites back over the ingress drop counters.
 
-`make signoff` from a clean checkout at 894b199 (signoff-12,
-`runs/signoff.rst`) routed with no rows in the gaps between register file
-pairs (route-11) and failed on hold at FF by 0.4 ps at one scan hop, with
-routing (130 router markers, now at the second ingress pair), LVS (24
-shorts) and clock slew (64.3 ps at TT on 3 pins) open; DRC's deck found
-no judged marker. The table below still gives signoff-11's figures, whose
-record file survives.
+`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout at f808d9c
+in 220 minutes (signoff-13, `runs/signoff.rst`), and repeated the stages
+of the run before it (signoff-12 at 894b199) figure for figure up to the
+ECO. signoff-14 ran `signoff run --record` whole again on the same
+database, started at 26d92a8 with the pending list brought up to date,
+and read the same figures: **SIGNOFF OPEN**, 25 groups passed and
+routing, LVS and clocks open (`runs/signoff.csv`). The groups that pass
+include the lock, slack (setup and hold in both modes at every corner, by
+sign-off's own extraction), electrical, DRC (no judged marker in the
+windows the deck read), power and ir, and every own check of `make
+signoff` passes (signoff-13). Three groups stay open in
+`signoff/pending`, all at one place, the register file `ing e1` of the
+second ingress pair:
 
-The last whole sign-off run before it (signoff-11) read the
-final database after the ECO's flavour swaps (`make eco`, swaps only),
-started at dc6aaa0. Twenty-three groups pass, among them slack (setup and
-hold in both modes at every corner), electrical, bench, coverage, mutants,
-equiv, rtl, gatesim, crossings, grid, macros, placement, power and ir.
-Routing (52 router markers), DRC (3 markers of 2 rules in the 62 windows
-the deck read), LVS (16 shorts) and clock slew (87.9 ps at TT on 16 pins)
-stay open in `signoff/pending`, all at the egress drop counters and the
-register files' channel. The run failed only because the slack row of the
-pending list had nothing left to cover, so the row was removed; signoff-10
-on the finish database before the swaps had closed electrical the same
-way. The project's own checks, run by hand with the commands of `make
-signoff`, all passed on both databases.
+- routing: 130 router markers after the capped 11 detailed rounds, still
+  falling when the cap stopped them (206 in the round before);
+- LVS: 24 shorts traced in the GDS from those markers;
+- clock slew: 64.3 ps at TT on 3 of 15,873 register clock pins (limit 60).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-11, dc6aaa0 |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-13, f808d9c |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, 30 of 30 and 20 of 20 mutants caught | signoff-11, dc6aaa0; 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | +14.4 ps in func at SS (TT +313.5 ps, FF +460.9 ps; shift +735.3 ps at SS) | signoff-11 on route-10 after the ECO's swaps, dc6aaa0 |
-| Hold at SS, TT and FF | no negative slack | +8.4 ps SS, +5.5 ps TT, +2.1 ps FF in both modes (-5.6 ps at FF before the 17 flavour swaps, signoff-10) | signoff-11, dc6aaa0 |
-| Clock slew | at most 60 ps at TT | 87.9 ps, 16 of 15,873 clock pins over, on six egress drop-counter leaf nets | signoff-11, dc6aaa0 |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 29.0 ps (clk_core) | signoff-11, dc6aaa0 |
-| Routing | no overflow, no marker | 1,283 overflow at global route (first pass); 52 router markers after 11 detailed rounds, 49 of the router's 50 at the egress channel | signoff-11; runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass; DRC 3 markers of 2 rules, LVS 16 shorts; the kit has no antenna rules | signoff-11, dc6aaa0 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-13, f808d9c; 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | +14.2 ps in func at SS (TT +302.4 ps, FF +412.2 ps; shift +744.8 ps at SS) | signoff-13, f808d9c |
+| Hold at SS, TT and FF | no negative slack | +16.4 ps SS, +9.5 ps TT, +4.1 ps FF in both modes, after 79 flavour swaps (-0.4 ps at FF in signoff-12 with 6) | signoff-13, f808d9c |
+| Clock slew | at most 60 ps at TT | 64.3 ps, 3 of 15,873 clock pins over, on one drop-counter leaf net | signoff-13, f808d9c |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 28.1 ps at SS (clk_core) | signoff-13, f808d9c |
+| Routing | no overflow, no marker | 776 overflow at global route (first pass); 130 router markers after 11 detailed rounds, 126 at the register file `ing e1` | signoff-13; route-11 in runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS 24 shorts; the kit has no antenna rules | signoff-13, f808d9c; signoff-14, 26d92a8 |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
-| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` on place-8, b9861b2 |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 13.3% of final cells | own checks of `make signoff` on the final database, dc6aaa0 |
-| Static IR drop | within 2.5% a rail | 2.35% (16.4 mV) on VDD, 2.14% on VSS, each macro at 1.4 mW | signoff-10, 8f85b0e; 2.35% in signoff-11 |
-| Power | reported | 67.9 mW at TT on the bench workload (macros 50.0, clock 7.5, leakage 1.3) | signoff-10, 8f85b0e; 67.9 mW in signoff-11 |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks on the final database, dc6aaa0 |
-| South pin order | bit for bit | matches, 407 pins | own checks on the final database, dc6aaa0 |
-| Scan shift | every chain flushes | 17 chains pass on route-10's final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks on the final database, dc6aaa0; runs/cts.rst, runs/place.rst for earlier stages |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks on the final database, dc6aaa0 |
+| Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` in CI on the globally placed database, f808d9c |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 13.1% of final cells | own checks of `make signoff`, f808d9c |
+| Static IR drop | within 2.5% a rail | 2.39% (16.7 mV) on VDD, 2.17% on VSS | signoff-13, f808d9c |
+| Power | reported | 67.95 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3) | signoff-13, f808d9c |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c |
+| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks on the final database, dc6aaa0 |
-| Size | about 48,000 cells | 75,655 synthesized, 82,684 placed (place-9), 89,441 after the tree (cts-6), 90,689 final (route-10), at `N_PROFILES` = 4 | place-9, cts-6, route-10 |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c |
+| Size | about 48,000 cells | 75,655 synthesized, 83,561 placed (place-10), 89,806 after the tree (cts-7), 90,864 final (route-11), at `N_PROFILES` = 4 | signoff-13's build, f808d9c |
 
-place-9 was built by `make place` at 1165ff9 on place-8's synthesized
-netlist. cts-6 ran the clock tree stage of 1165ff9 on it, route-10 ran
-`make route` at ecd2e52, and the finish stage of 8f85b0e wrote the
-database that signoff-10 read, started at 8f85b0e. `make eco
-ECO_CELLS=0` at dc6aaa0 wrote the final database that signoff-11 read,
-started at dc6aaa0. route-9 and signoff-9
-(the finish of `make route` at 9b7360d, sign-off started at 59f8fea) are
-the previous pair. Earlier runs are in `runs/runs.rst`.
+signoff-13's build ran every stage from `make` at f808d9c: place-10,
+cts-7, route-11 with its finish, and eco-11 (79 flavour swaps for hold,
+no routing). Earlier runs are in `runs/runs.rst`.
 
-![routed design, route-10](runs/route10.png)
+![routed design, route-11](runs/route11.png)
 
 ## RTL freeze
 
@@ -106,13 +94,21 @@ Every open item is listed in `signoff/pending`. The main ones:
 
 - The second ingress pair. With no rows in the gaps between register file
   pairs (894b199), route-11's global route overflowed by 776 in its first
-  pass (route-10: 1,283), the egress pairs nearly clean (13 markers), and
-  most of its 415 markers over and beside the register file `ing e1`
-  (x 40 to 70 um, y 80 to 140 um) on M4 and M6. The detailed route ended
-  its capped 11 rounds with 130 markers, still falling, and they give the
-  routing and LVS misses of signoff-12. Over a column of register files
-  only M6 runs east and west below the power layers
-  (`scripts/macro_crossings.py`, `runs/route.rst`).
+  pass (route-10: 1,283), the egress pairs nearly clean, and most of its
+  415 markers over and beside the register file `ing e1` on M4 and M6.
+  The detailed route ended its capped 11 rounds with 130 markers, still
+  falling, 126 of them at that register file's east edge and lower corner;
+  they give the routing and LVS misses. `scripts/gap_nets.tcl` finds 464
+  nets inside the register files' band crossing the gap west of `ing e1`,
+  against 233 at the egress pairs: about 200 at each are the tables' own
+  buses, and the ingress excess is adder and compare logic of the ingress
+  front and admission units placed in both ingress channels. Over a
+  register file only M6 runs east and west. Keeping that logic on one side
+  of the wall, or below the band, is the next change to try; it has not
+  been tried (`runs/route.rst`).
+- The detailed route's rounds are capped at 11, because later rounds grow
+  slow on a crowded spot (route-11's last two took 6.0 and 9.7 minutes),
+  and the database is written only at the end.
 - The ECO stage's cell edits do not route. On route-10 they split 21 clock
   leaf nets, upsized 6 clock buffers and added 75 hold buffers, and the
   detailed route of the 796 nets they touched stalled at about 5,600
@@ -121,15 +117,16 @@ Every open item is listed in `signoff/pending`. The main ones:
   design. The ECO's global route is incremental in a session that never
   routed globally, so the guides of the touched nets may ignore the wires
   around them. This has not been tested. The stage's first step, flavour
-  swaps that need no routing, works, and now also slows the launching
-  cells of hold misses by one flavour where setup allows.
-- Hold is met only by 2.1 ps at FF (signoff-11), after 17 flavour swaps
-  on route-10's finish. The ECO's cell edits, which add hold buffers, do
-  not route (below), so `make eco` stops after the swaps by default.
-- Clock slew is 87.9 ps at TT on 16 register clock pins of six egress
-  drop-counter leaf nets that spread over 41 to 65 um, against the limit
-  of 60, although the global route stage splits every leaf net over 50 ps
-  a second time.
+  swaps that need no routing, works: it closed hold with 79 swaps on
+  route-11 (+4.1 ps at FF by sign-off), so `make eco` stops after the swaps
+  by default.
+- Hold at FF is met by 4.1 ps, setup at SS by 14.2 ps (signoff-13).
+- Clock slew is 64.3 ps at TT on 3 register clock pins of one drop-counter
+  leaf net (`u_stats.g_space[0].g_entry[56]`), against the limit of 60,
+  although the tree stage and the global route stage split every leaf net
+  over their thresholds. The tree's buffers are LVT by the plan, so no
+  flavour swap is used on them; a stronger buffer needs the ECO's cell
+  edits, which do not route yet.
 - Ordering the chains by clock leaf doubled the chain wire between flops
   (53.8 mm against 25.1 mm in cts-6), because many drop-counter leaves
   hold only a few flops of a chain.
@@ -157,10 +154,10 @@ Every open item is listed in `signoff/pending`. The main ones:
   beside a `make signoff` of 8 threads on the same 15 cores, with the
   function sign-off and the four-state simulation run beside its flow
   (29 minutes at 8e8e2a6, where they ran ahead of it).
-- `make signoff` ran from a clean checkout at 894b199 in 233 minutes
-  (signoff-12, `runs/signoff.rst`). Its build and record file were lost
-  with the machine before they were copied; its figures are those read off
-  its log.
+- `make signoff` from a clean checkout takes about 3 h 40 min here
+  (signoff-13). The run before it (signoff-12 at 894b199) lost its build
+  and record file with the machine before they were copied; its figures
+  are those read off its log at the time.
 
 ## Tools
 
@@ -187,6 +184,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/bench_profiles.sh` | every bench run of `design.json` at `N_PROFILES` = 8 and 16, from a copy of the package |
 | `scripts/rc_correlation.py` | per-layer wire capacitance and resistance fitted to a routed DEF and its SPEF, the source of the flow's wire values (`set_extracted_rc`) |
 | `scripts/layer_usage.py` | routed wire per layer inside windows of a DEF, as a share of the layer's tracks |
+| `scripts/macro_crossings.py` | routed horizontal wires crossing a register file column in a DEF, by layer and net group |
+| `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
