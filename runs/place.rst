@@ -214,3 +214,34 @@ admission count; the placed design has 83,561 cells without taps
 overflowed tiles (total 68.2) in place-9 to 508 (26.0). Cell area in 10 um
 bins of the band beside the register files (y 100 to 130 um) is unchanged
 in the channels (38 to 67%) and nil in the gaps.
+
+Trial: sites held back over the ingress channels
+------------------------------------------------
+
+A trial of the placement stage, not committed to the flow, ran ``make
+place`` on the synthesized and scanned netlist of signoff-13's build
+(f808d9c) with two more partial blockages during global placement, each
+holding 60% of the sites back (a max density of 40%) over one ingress
+channel inside the register files' band (x 16.5 to 40.5 and 69.3 to
+93.3 um, y 95.4 to 131 um), taken out before legalization like the one
+over the ingress drop counters. ``scripts/gap_nets.tcl`` on both placed
+databases counts the nets that cross each gap between pairs inside the
+band::
+
+    gap                          place-10   trial
+    ingress d0 | ingress e1         474      282
+    ingress d1 | egress e0          102      220
+    egress d0  | egress e1          244      388
+    total                           820      890
+
+    cell area in the ingress channels' band: 48% and 48% (place-10), 19% and 19% (trial)
+    placer's last routability estimate: 508 overflowed tiles, total 26.0 (place-10); 231, total 14.4 (trial)
+    setup at placement: +1.7 ps (place-10), +5.3 ps (trial); 83,561 and 83,637 cells
+
+The crossings left the ingress wall but more of them now cross the middle
+and egress gaps: the logic pushed out of the ingress channels went east
+into the band, not below it. The placer's own estimate fell by half, but
+the count of wires that can cross the band only on M6 rose by 70. The
+trial was not carried to the clock tree or global routing. A hold-back
+over all four channels, or a smaller one, is the next trial; either is
+judged by the same counts and a global route.
