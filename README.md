@@ -103,9 +103,12 @@ Every open item is listed in `signoff/pending`. The main ones:
   against 233 at the egress pairs: about 200 at each are the tables' own
   buses, and the ingress excess is adder and compare logic of the ingress
   front and admission units placed in both ingress channels. Over a
-  register file only M6 runs east and west. Keeping that logic on one side
-  of the wall, or below the band, is the next change to try; it has not
-  been tried (`runs/route.rst`).
+  register file only M6 runs east and west (`runs/route.rst`). A trial
+  placement that held 60% of the sites back over the two ingress channels
+  cut the ingress wall's crossings from 474 to 282, but pushed the logic
+  east, so that the band's crossings rose from 820 to 890 in all
+  (`runs/place.rst`); it was not adopted. A hold-back over all four
+  channels, or a smaller one, is the next trial.
 - The detailed route's rounds are capped at 11, because later rounds grow
   slow on a crowded spot (route-11's last two took 6.0 and 9.7 minutes),
   and the database is written only at the end.
