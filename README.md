@@ -40,8 +40,8 @@ include the lock, slack (setup and hold in both modes at every corner, by
 sign-off's own extraction), electrical, DRC (no judged marker in the
 windows the deck read), power and ir, and every own check of `make
 signoff` passes (signoff-13). Three groups stay open in
-`signoff/pending`, all at one place, the register file `ing e1` of the
-second ingress pair:
+`signoff/pending`, all in one area, at and below the register file
+`ing e1` of the second ingress pair (x 50 to 70 um, y 60 to 110 um):
 
 - routing: 130 router markers after the capped 11 detailed rounds, still
   falling when the cap stopped them (206 in the round before);
