@@ -42,10 +42,12 @@ CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
 ROUTE_GLOBAL_INPUTS = flow/common.tcl flow/corners.tcl flow/route_split.tcl flow/route_global.tcl
 ROUTE_GLOBAL_STAMP := $(BUILD)/stamps/route_global-$(call digest,$(CTS_STAMP),$(ROUTE_GLOBAL_INPUTS))
 
-# Detailed routing stops after 11 rounds, and the ECO stage reroutes the nets left in its markers.
-# In route-7 and route-8 the rounds after the tenth took 15 minutes each with most threads idle, on one crowded
-# spot of the ingress drop counters, so further rounds cost more than the ECO's reroute from fresh guides.
-DETAIL_ROUTE_ROUNDS ?= 11
+# Detailed routing stops after iteration 22 at most, or earlier once it is clean.
+# route-11, capped at iteration 11, left 130 markers, still falling over its last rounds (555, 380, 327, 206, 130 after
+# iterations 7 to 11, 2 to 10 minutes each). The detailed router cannot resume on a routed database: run again on
+# route-11's result it starts over from the guides and stops with DRT-1231 on a pin that nothing touched (route-12
+# trial), so the rounds that are needed run here.
+DETAIL_ROUTE_ROUNDS ?= 22
 ROUTE_INPUTS = flow/common.tcl flow/corners.tcl flow/route_detail.tcl
 ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAIL_ROUTE_ROUNDS),$(ROUTE_INPUTS))
 

@@ -8,9 +8,9 @@ set_thread_count 12
 set report [open $reports/5_2_route.rpt w]
 
 # Route in detail
-# The rounds are capped, 11 by default as in the Makefile, so that a route that stalls on leftover congestion still
-# saves its database; the ECO stage reroutes what is left.
-set rounds [expr {[info exists ::env(DETAIL_ROUTE_ROUNDS)] ? $::env(DETAIL_ROUTE_ROUNDS) : 11}]
+# The rounds are capped, at iteration 22 by default as in the Makefile, so that a route that stalls on leftover
+# congestion still saves its database.
+set rounds [expr {[info exists ::env(DETAIL_ROUTE_ROUNDS)] ? $::env(DETAIL_ROUTE_ROUNDS) : 22}]
 report_line $report "detailed routing rounds at most: $rounds"
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $rounds \
     -drc_report_iter_step 5 -verbose 1
