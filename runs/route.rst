@@ -656,3 +656,39 @@ and along that edge. By kind: 46 shorts (M6 15, M4 14, M2 9, M3 6, M5 2),
 rules on V3 to V5; 32 of them name a supply net. The nets are mostly
 repair buffers', the ingress read data (``ing_d0_data``) and drop-counter
 gated clocks.
+
+route-12 (trial): detailed routing resumed on route-11's database
+-----------------------------------------------------------------
+
+A trial, not part of the flow, read route-11's routed database
+(``5_2_route.odb`` of ``make signoff`` at f808d9c) and ran
+``detailed_route -droute_end_iter 30`` on it at 12 threads, to carry on
+from its 130 markers. The router does not resume: it read the stored
+guides (1,122,386), ran pin access and track assignment for the whole
+design again and started iteration 0 over every worker, and 1.5 minutes
+into that iteration it stopped::
+
+    [ERROR DRT-1231] Pin u_stats.g_space\[1\].increment\[107\]$_SDFF_PN0_/SE does not have access point
+
+on a pin that nothing had touched. This is the same stop that the ECO's
+cell edits met on route-9 (``ECO on route-9``), so it comes
+from routing again over a routed database, not from the edits. The rounds
+that route-11 lacked therefore run in the main route: ``make route`` now
+stops after iteration 22 at most (``DETAIL_ROUTE_ROUNDS``), or earlier
+once the route is clean (route-13).
+
+The slow clock leaf of route-11
+-------------------------------
+
+The three register clock pins over 60 ps at TT (64.3 ps) hang on the leaf
+net ``clknet_2_3__leaf_u_stats.g_space[0].g_entry[56].gated_clock``, a
+BUFx16f at (70.6, 84.2) um driving 9 flops spread over x 51.6 to 92.5 and
+y 76.0 to 98.4 um, the slow ones at the west end near (51.5, 75.9) um.
+Its placement estimate in the route-split stage was 38.1 ps at SS, under
+that stage's split limit of 50 ps; only 7 leaf nets were estimated above
+it. In the finish DEF the net is routed with 34.1 um on M2 and 34.3 um on
+M3, and 17.8, 14.8 and 4.6 um on M4 to M6, where its siblings use 2.4 to
+12.4 um of M2: it runs through the crowded spot under ``ing e1`` on the
+two most resistive routing layers. A lower split limit would have to go
+below 38 ps, where 269 of the 2,661 leaf nets lie, so the slew follows the
+spot's congestion rather than the split limit.

@@ -301,6 +301,17 @@ Cells are standard cells without taps and fill.
      - +4.1 (FF, sign-off)
      - 776
      - 130 router markers
+   * - route-12
+     - route-11's routed database, detailed_route run again (trial, not in the flow)
+     - stopped in iteration 0 with DRT-1231 on an untouched pin
+     - 75,655
+     - 90,864
+     - not run
+     - not run
+     - not run
+     - not run
+     - 776
+     - no database
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
