@@ -692,3 +692,44 @@ M3, and 17.8, 14.8 and 4.6 um on M4 to M6, where its siblings use 2.4 to
 two most resistive routing layers. A lower split limit would have to go
 below 38 ps, where 269 of the 2,661 leaf nets lie, so the slew follows the
 spot's congestion rather than the split limit.
+
+Where the ingress congestion comes from
+---------------------------------------
+
+``scripts/route_trial.tcl`` runs the first pass of the route-global
+stage alone (same layers, adjustments and one round of congestion repair,
+the gated clock branches without their non-default rule) on any database
+and counts the overflow markers in 20 um bins and in a window, by default
+x 45 to 75 um, y 55 to 115 um under ``ing e1``. On cts-7's split database
+(``4_2_split.odb`` of signoff-13's build) it gives route-11's first pass
+exactly: 776 overflow, 415 markers, 234 of them in the window. On place-10,
+the same placement before the clock tree::
+
+    database              overflow   M2    M4    M6   markers   in the window
+    place-10 (3_place)        48     21    25     2       48          10
+    cts-7 (4_2_split)        776    109   443   212      415         234
+
+So the congestion is born in the clock tree stage. In the window the
+stage adds 303 clock buffers (89.7 um2) and 181 hold buffers (13.2 um2)
+to about 1,090 um2 of cells, and their nets route on M4 to M7, the
+layers that cross the register file band. Over the whole design the tree
+has 3,635 clock buffers (997 um2, 6.8% of the cell area), 1,394 of them
+(404 um2) under the 256 clock gates of the drop-counter entries. The tree
+builder's log shows why: each entry's gate drives 33 sinks spread over a
+median of 80.2 x 47.3 um (at most 110.9 x 68.0 um), because the counters
+are placed bit-sliced, each bit of all entries next to its read select and
+its group's incrementer, so every entry's clock reaches across 32 bit
+slices and gets a two-level H-tree of its own. The slow clock leaf of
+route-11 is one of these trees.
+
+Among the nets named in the 215 markers of route-11's last global
+congestion report inside the window, repair buffers' nets are named 1,108
+times, synthesized nets 585, the ingress read data ``ing_d0_data`` 382,
+clock nets 312 and drop-counter value nets 161.
+
+What follows from this, not yet tried: fewer and more local clock
+buffers under the drop-counter gates (clustering settings of the tree
+builder for those nets, or a gate per byte of an entry, which is an RTL
+change), and the clock's lower layers kept out of the band's foot. A
+placement trial with sites held back at the foot of the ingress wall is
+in ``place.rst``.
