@@ -109,6 +109,14 @@ Every open item is listed in `signoff/pending`. The main ones:
   east, so that the band's crossings rose from 820 to 890 in all
   (`runs/place.rst`); it was not adopted. A hold-back over all four
   channels, or a smaller one, is the next trial.
+  The congestion itself is born in the clock tree stage: the same first
+  pass of global routing (`scripts/route_trial.tcl`) overflows by 48 on
+  place-10 and by 776 on cts-7. The tree has 3,635 clock buffers (6.8% of
+  the cell area), 1,394 of them under the 256 drop-counter entry gates,
+  whose 33 flops each spread over about 80 x 47 um because the counters
+  are placed bit-sliced; 303 clock buffers and 181 hold buffers land in
+  the spot under `ing e1`, and the clock nets route on M4 to M7, the
+  layers that cross the band (`runs/route.rst`).
 - The detailed route's rounds are capped at 11, because later rounds grow
   slow on a crowded spot (route-11's last two took 6.0 and 9.7 minutes),
   and the database is written only at the end.
@@ -116,13 +124,16 @@ Every open item is listed in `signoff/pending`. The main ones:
   leaf nets, upsized 6 clock buffers and added 75 hold buffers, and the
   detailed route of the 796 nets they touched stalled at about 5,600
   markers after five rounds, shorts on every layer up to M7
-  (`runs/route.rst`). On route-9 the same route started over the whole
-  design. The ECO's global route is incremental in a session that never
-  routed globally, so the guides of the touched nets may ignore the wires
-  around them. This has not been tested. The stage's first step, flavour
-  swaps that need no routing, works: it closed hold with 79 swaps on
-  route-11 (+4.1 ps at FF by sign-off), so `make eco` stops after the swaps
-  by default.
+  (`runs/route.rst`). The cause is the detailed router itself: run again
+  on route-11's routed database with no edit at all (route-12, a trial),
+  it ran pin access and track assignment for the whole design again,
+  started its first round over every worker and stopped with DRT-1231 on
+  a pin that nothing had touched, as the ECO's route had on route-9. So a
+  routed database cannot take a cell edit here, and the routing rounds that
+  are needed run in the main route. The stage's first step, flavour swaps
+  that need no routing, works: it closed hold with 79 swaps on route-11
+  (+4.1 ps at FF by sign-off), so `make eco` stops after the swaps by
+  default.
 - Hold at FF is met by 4.1 ps, setup at SS by 14.2 ps (signoff-13).
 - Clock slew is 64.3 ps at TT on 3 register clock pins of one drop-counter
   leaf net (`u_stats.g_space[0].g_entry[56]`), against the limit of 60,
@@ -178,7 +189,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place-global` | floorplan, pins, power grid, scan flops, then global placement with the chains stitched, legalized without repair (the CI stage) |
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, and repair at SS and FF |
-| `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, 11 by default) |
+| `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
 | `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database, threshold-voltage swaps for setup and hold, which need no routing; `ECO_CELLS=1` adds cell edits with a reroute, which do not converge yet |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
@@ -188,6 +199,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/rc_correlation.py` | per-layer wire capacitance and resistance fitted to a routed DEF and its SPEF, the source of the flow's wire values (`set_extracted_rc`) |
 | `scripts/layer_usage.py` | routed wire per layer inside windows of a DEF, as a share of the layer's tracks |
 | `scripts/macro_crossings.py` | routed horizontal wires crossing a register file column in a DEF, by layer and net group |
+| `scripts/route_trial.tcl` | the first pass of the route-global stage alone on any database, with the overflow markers counted by 20 um bin and in a window (errors on a missing database, a bad window or a missing report, seen) |
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
