@@ -245,3 +245,42 @@ the count of wires that can cross the band only on M6 rose by 70. The
 trial was not carried to the clock tree or global routing. A hold-back
 over all four channels, or a smaller one, is the next trial; either is
 judged by the same counts and a global route.
+
+Trial: sites held back at the foot of the ingress wall (place-11, cts-8)
+------------------------------------------------------------------------
+
+In place-10 the cells pushed out of the partial blockage over the ingress
+drop counters (x 10 to 50 um, y 40 to 80 um, 70%) piled up just east of
+it, under the gap between the ingress pairs and under ``ing e1``: 89 and
+90% of the row area in the 10 um bins at x 50 to 60 um, y 60 to 80 um,
+and 80 to 84% at x 70 to 80 um, against about 70% elsewhere. That is the
+foot of the ingress wall, where the nets between the two ingress pairs
+turn under ``ing e1``, and where route-11 left its markers
+(``route.rst``).
+
+place-11 is ``make place`` at 2d57517 in a clean clone with one more
+partial blockage during global placement, x 48 to 80 um, y 55 to 95 um,
+at a max density of 65%, taken out before legalization like the first.
+cts-8 is the clock tree stage on it. The stage as committed stopped with
+signal 11 in ``repair_design`` (``dbNetwork::findFlatDbNet``), after the
+tree, the splits and the scan reordering, which removes buffers through
+the database; the same repair in a session of its own on the tree
+stage's database (``4_1_tree.odb``) ran clean. Then the route-global
+stage's split and ``scripts/route_trial.tcl``::
+
+    database                    overflow   markers   in x 45-75, y 55-115 um
+    place-10 tree (4_1_tree)       768        440        227
+    place-11 tree (4_1_tree)       359        112         51
+    cts-7 split (4_2_split)        776        415        234
+    cts-8 split (4_2_split)        422        154         53
+
+    setup at placement: +1.7 ps (place-10), +7.6 ps (place-11)
+    after the tree's repair at SS: -14.1 ps (cts-7), -10.6 ps (cts-8); hold at FF -6.4 ps, +0.4 ps
+    cells after the tree: 89,806 (cts-7), 90,116 (cts-8)
+    nets across the ingress gap inside the band: 474 (place-10), 475 (place-11); middle gap 102, 114
+
+The band's crossings stay as they were: the blockage thins the foot, not
+the wall. The first global pass overflows by about half as much, and in
+the spot by a quarter. Neither database was routed in detail here. The
+blockage and the repair in its own session are the candidate for the
+next full run.
