@@ -183,14 +183,14 @@ The placed design has 82,684 cells without taps (13,324 um2; place-8
 79,957), and the trial route finds no overflow. Cell area inside windows,
 without taps:
 
-=============================  ===========  ===========
-Window (um)                    place-8      place-9
-=============================  ===========  ===========
-x 15-45, y 45-75, the spot     62.5%        43.9%
-x 10-50, y 40-80, the blockage 61.1%        44.3%
-x 60-90, y 45-75, east of it   63.7%        64.8%
-x 0-60, y 30-90, around it     59.4%        52.0%
-=============================  ===========  ===========
+================================  ===========  ===========
+Window (um)                       place-8      place-9
+================================  ===========  ===========
+x 15-45, y 45-75, the spot        62.5%        43.9%
+x 10-50, y 40-80, the blockage    61.1%        44.3%
+x 60-90, y 45-75, east of it      63.7%        64.8%
+x 0-60, y 30-90, around it        59.4%        52.0%
+================================  ===========  ===========
 
 place-10: no rows in the gaps between register file pairs
 ---------------------------------------------------------

@@ -733,3 +733,32 @@ builder for those nets, or a gate per byte of an entry, which is an RTL
 change), and the clock's lower layers kept out of the band's foot. A
 placement trial with sites held back at the foot of the ingress wall is
 in ``place.rst``.
+
+route-13: the detailed route run to iteration 22
+------------------------------------------------
+
+route-13 is ``make route`` at f1df858 on route-11's global route
+database (the route-global stage did not run again, since its inputs were
+unchanged), with the detailed route's cap raised from iteration 11 to
+iteration 22. Iterations 0 to 11 gave route-11's markers exactly; the
+rest went on, the last five in the router's "guides tiles" and "stubborn
+tiles" modes::
+
+    iteration  12   13   14   15   16   17   18   19   20   21   22
+    markers    87   80   80   80   28   29   23   17   16   16   11
+    minutes   6.2  5.1  5.1  4.9  5.3  2.3  2.2  1.7  2.2  2.4  5.5
+
+The whole stage took 2 h 15 min (iterations 0 to 2 ran beside a trial
+placement of 8 threads and took 15.3, 18.2 and 16.4 minutes). It ended
+with 11 markers, all in x 66.0 to 69.3 um, y 85.8 to 104.7 um: six M6
+shorts over the east edge of ``ing e1`` (y 103.2 to 104.7 um), five of
+them with an ingress read data net (``ing_d0_data``), three M2 shorts and
+an M3 short to VDD, and an M3 spacing marker to VSS, below it at y 85.8 to
+91.0 um. No antenna violation was found.
+
+The finish stage read the same timing as route-11 within 0.1 ps (setup
++17.7 ps at SS, hold -0.1 ps at FF before the ECO) and a worst register
+clock slew of 64.5 ps at TT. The ECO's flavour swaps made 80 swaps for
+hold (eco-13) and ended at +13.8 ps of setup at SS and +5.0 ps of hold at
+FF on the finish stage's extraction; sign-off read +13.8 and +4.1 ps
+(signoff-15, ``signoff.rst``).

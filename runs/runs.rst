@@ -312,6 +312,50 @@ Cells are standard cells without taps and fill.
      - not run
      - 776
      - no database
+   * - route-13
+     - route-11's global route, make route at f1df858
+     - detailed route to iteration 22, finished
+     - 75,655
+     - 90,864 (finish)
+     - 14,725 (finish)
+     - +17.7 (extracted)
+     - 0
+     - -0.1 (FF, extracted)
+     - 776
+     - 11 router markers
+   * - eco-13
+     - route-13's finish, make eco ECO_CELLS=0 within make signoff at f1df858
+     - 80 flavour swaps for hold to 5 ps, no routing; signoff-15 read it
+     - 75,655
+     - 90,864
+     - 14,725
+     - +13.8 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 776
+     - 11 router markers
+   * - place-11
+     - 2d57517 with a partial blockage at the foot of the ingress wall (trial)
+     - placed
+     - 75,655
+     - 83,501
+     - 13,396
+     - +7.6
+     - not read
+     - not read
+     - not run
+     - not run
+   * - cts-8
+     - place-11, tree stage with its repair in a session of its own (trial)
+     - clock tree, repaired
+     - 75,655
+     - 90,116
+     - 14,638
+     - -10.6
+     - -40.8
+     - +0.4 (FF)
+     - 422 (first pass, scripts/route_trial.tcl)
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+signoff-15: route-13, the detailed route run to iteration 22
+------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at f1df858 in the project's own
+build, which held signoff-13's stages up to the global route, so that it
+ran the detailed route (route-13, ``route.rst``), the finish, the ECO's
+flavour swaps (80 for hold), the views, the own checks and ``signoff run``
+whole. The own checks all passed (the same counts as signoff-13: 0 banned
+masters in 75,663, 90,872 and the database's instances, SLVT 15.3% and
+13.1%, 407 south pins, floorplan, four-state 60,545 checks in each of two
+runs, scan shift through 17 chains). The verdict::
+
+    SIGNOFF OPEN afc_engine (not signed off): 25 passed; open: routing, lvs, clocks
+
+Routing reads the router's 11 markers, in x 66.0 to 69.3 um, y 85.8 to
+104.7 um at the register file ``ing e1`` (130 in signoff-13); LVS traces 10
+shorts from them (24); clock slew is 64.5 ps at TT on the same 3 pins of
+the leaf net of ``u_stats.g_space[0].g_entry[56]`` (64.3). Slack::
+
+    setup/func/SS  +13.8 ps  u_stats.g_space[0].increment[52]$_SDFF_PN0_/QN to u_stats.g_space[0].g_entry[54].value[3]$_DFF_P_/D
+    setup/func/TT  +302.4 ps, setup/func/FF +412.1 ps (an output; +439.2 ps between registers)
+    setup/shift    +746.2 ps SS, +854.2 ps TT, +911.6 ps FF
+    hold/func/SS   +17.7 ps  scan_in[14] to u_stats.g_space[0].g_entry[100].value[23]$_DFF_P_/SI
+    hold/func/TT   +9.5 ps   u_stats.g_space[0].increment[71]$_SDFF_PN0_/QN to u_stats.g_space[0].increment[40]$_SDFF_PN0_/SI
+    hold/func/FF   +4.1 ps   scan_in[2] to u_egr_pool.port_occupancy[291]$_DFF_P_/SI
+    hold/shift     as in func at every corner
+
+Electrical passed (worst slew 316 ps against 320 at SS), the port
+registers lie within 28.1 ps of the mean at SS, power is 67.95 mW at TT,
+static IR drop 2.39% on VDD (16.7 mV) and 2.17% on VSS, and the DRC deck
+ran 258 rules on 62 of 308 windows with no judged marker (49,176 markers
+of 15 rules that stock blocks also break are not judged). The pending
+list was the one of signoff-14, describing route-11. The figures are in
+``signoff.csv``.
+
 signoff-14: whole run with the pending list brought up to date
 --------------------------------------------------------------
 
@@ -65,7 +100,7 @@ could not be found (signoff-14 compared it). Open::
             130 router markers, 126 of them at the register file ing e1 (route.rst)
     SIGNOFF FAIL afc_engine (not signed off): 23 passed; failed: drc; open: routing, lvs, clocks
 
-The layout picture is ``runs/route11.png``.
+The layout picture of route-11 is in the history before signoff-15; ``runs/route13.png`` is route-13's.
 
 signoff-12: make signoff from a clean checkout
 ----------------------------------------------
