@@ -118,35 +118,3 @@ detailed_placement
 # Order the scan chains by clock leaf
 source flow/scan_restitch.tcl
 write_db $results/4_1_tree.odb
-
-# Time the tree with port budgets against the mean arrival
-set clock_tree_built 1
-read_sdc constraints/afc_engine_flow.sdc
-estimate_parasitics -placement
-set report [open $reports/4_cts.rpt w]
-report_line $report "before repair:"
-report_corners $report
-report_clocks $report
-
-# Repair setup, then hold at the slow and fast corners together
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# The constraints carry 8 ps of hold uncertainty already. A further 15 ps of margin here took about 14,000
-# buffers, mostly on scan hops between gated leaves, which crowded the drop counters beyond what routing cleared.
-repair_timing -hold -hold_margin 5
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-write_db $results/4_cts.odb
-
-# Report timing and the tree
-estimate_parasitics -placement
-report_line $report "after repair:"
-report_corners $report
-report_clocks $report
-report_design $report
-close $report
-report_checks -path_delay max -group_path_count 10 -format end >> $reports/4_cts.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_cts.rpt
-report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} >> $reports/4_cts.rpt

@@ -35,10 +35,25 @@ set spot [odb::dbBlockage_create $block $spot_x0 $spot_y0 $spot_x1 $spot_y1]
 $spot setMaxDensity $spot_max_density
 puts [format "place: partial blockage at (%s) with a max density of %.0f%%" [join $spot_box " "] $spot_max_density]
 
+# Hold back a share of the sites at the foot of the ingress wall as well
+# The nets that join the two ingress register file pairs pass under the gap between them and the register file
+# ing e1, where the cells pushed out of the drop-counter window piled up to 90% of the rows (x 50 to 60 um, y 60 to
+# 80 um in place-10). The clock tree then added 303 clock and 181 hold buffers there, and the first pass of global
+# routing overflowed by 776, 234 of its 415 markers in x 45 to 75, y 55 to 115 um (scripts/route_trial.tcl). With
+# 35% of these sites held back, the same pass on the tree's database fell from 768 to 359 overflow and from 227 to 51
+# markers in that window (place-11 trial).
+set foot_box {48.0 55.0 80.0 95.0}
+set foot_max_density 65.0
+lassign [lmap value $foot_box {expr {round($value * $dbu)}}] foot_x0 foot_y0 foot_x1 foot_y1
+set foot [odb::dbBlockage_create $block $foot_x0 $foot_y0 $foot_x1 $foot_y1]
+$foot setMaxDensity $foot_max_density
+puts [format "place: partial blockage at (%s) with a max density of %.0f%%" [join $foot_box " "] $foot_max_density]
+
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $density \
     -pad_left $padding -pad_right $padding
 odb::dbBlockage_destroy $spot
+odb::dbBlockage_destroy $foot
 
 # Stitch the scan chains by location, then buffer the ports
 source flow/scan_stitch.tcl
