@@ -223,3 +223,23 @@ Layout review
        in the window.
      - ``scripts/layer_usage.py`` on route-9's and route-10's finish DEFs,
        and the router's reports
+   * - L4
+     - The foot of the ingress wall, under the gap between the ingress pairs
+       and the register file ``ing e1`` (x 50 to 80 um, y 55 to 95 um), holds
+       the cells pushed out of L3's window (89 to 90% of the rows at x 50 to
+       60 um in place-10), and the clock tree adds 303 clock buffers and 181
+       hold buffers there. The first pass of global routing overflows by 48
+       on the placement and by 776 after the tree, 234 of its 415 markers in
+       that spot, and the detailed route left its last 11 markers, the LVS
+       shorts and the slowest clock leaf there (route-13).
+     - serious
+     - Open. Holding 35% of the sites back over that foot during global
+       placement (place-11, a trial) gave 422 overflow after the tree and 53
+       markers in the spot; it is in the flow from beacb2e on and
+       has not been routed in detail. The 256 drop-counter entry clocks each
+       reach over about 80 x 47 um of bit-sliced counters and get a
+       two-level tree of their own, which is the larger cause and is not
+       addressed.
+     - ``scripts/route_trial.tcl`` on the tree databases of place-10 and
+       place-11, the tree builder's log of cts-7, and the router's report of
+       route-13
