@@ -727,10 +727,15 @@ congestion report inside the window, repair buffers' nets are named 1,108
 times, synthesized nets 585, the ingress read data ``ing_d0_data`` 382,
 clock nets 312 and drop-counter value nets 161.
 
-What follows from this, not yet tried: fewer and more local clock
-buffers under the drop-counter gates (clustering settings of the tree
-builder for those nets, or a gate per byte of an entry, which is an RTL
-change), and the clock's lower layers kept out of the band's foot. A
+What follows from this: fewer and more local clock buffers under the
+drop-counter gates, and the clock's lower layers kept out of the band's
+foot. Two probes of the tree builder on place-11 (tree step only, not
+repaired or routed) left the gated trees as they were: with
+``-sink_clustering_size 30 -sink_clustering_max_diameter 100``, and with
+``-sink_buffer_max_cap_derate 0.02``, every one of the 691 gated nets
+still stopped its H-tree at 15 sinks a leaf (CTS-0032), as in cts-7; the
+first changed only the ungated tree's clustering. A gate per byte of an
+entry, which is an RTL change, is not tried. A
 placement trial with sites held back at the foot of the ingress wall is
 in ``place.rst``.
 
