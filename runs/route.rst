@@ -732,8 +732,8 @@ drop-counter gates, and the clock's lower layers kept out of the band's
 foot. Two probes of the tree builder on place-11 (tree step only, not
 repaired or routed) left the gated trees as they were: with
 ``-sink_clustering_size 30 -sink_clustering_max_diameter 100``, and with
-``-sink_buffer_max_cap_derate 0.02``, every one of the 691 gated nets
-still stopped its H-tree at 15 sinks a leaf (CTS-0032), as in cts-7; the
+``-sink_buffer_max_cap_derate 0.02``, each of the 691 trees the builder
+made still stopped at 15 sinks a leaf (CTS-0032), as in cts-7; the
 first changed only the ungated tree's clustering. A gate per byte of an
 entry, which is an RTL change, is not tried. A
 placement trial with sites held back at the foot of the ingress wall is
