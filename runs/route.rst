@@ -767,3 +767,22 @@ clock slew of 64.5 ps at TT. The ECO's flavour swaps made 80 swaps for
 hold (eco-13) and ended at +13.8 ps of setup at SS and +5.0 ps of hold at
 FF on the finish stage's extraction; sign-off read +13.8 and +4.1 ps
 (signoff-15, ``signoff.rst``).
+
+route-14: global route of the flow at beacb2e
+---------------------------------------------
+
+``make route-global`` of the flow as committed at beacb2e (the foot
+hold-back and the tree's repair in a session of its own), run in a clone
+at 8 threads: place-11 and cts-8 repeated figure for figure (placement
+setup +7.6 ps; after the tree's repair -10.6 ps at SS and +0.4 ps hold at
+FF), the route-global stage split 16 more clock leaf nets, and its first
+pass overflowed by 422 (M2 67, M4 239, M6 113), 154 markers, against
+route-13's 776 and 415. After the two repair rounds::
+
+    slow     setup WNS    -5.6 ps, TNS     -13.5 ps, hold WNS   13.6 ps
+    fast     setup WNS   253.7 ps, TNS       0.0 ps, hold WNS    5.0 ps
+
+(route-13's global route: -11.1 ps and -57.4 ps at SS, +18.0 ps and
++5.0 ps hold). No antenna violation was found. The detailed route of this
+database has not run: the global route still overflows, and the detailed
+route takes about 2 h 15 min, more than the time left for it.

@@ -356,6 +356,17 @@ Cells are standard cells without taps and fill.
      - +0.4 (FF)
      - 422 (first pass, scripts/route_trial.tcl)
      - not run
+   * - route-14
+     - cts-8, make route-global at beacb2e (in a clone)
+     - global route with two repair rounds; detailed route not run
+     - 75,655
+     - not read
+     - not read
+     - -5.6
+     - -13.5
+     - +5.0 (FF)
+     - 422
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

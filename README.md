@@ -130,8 +130,10 @@ Every open item is listed in `signoff/pending`. The main ones:
   (place-11, a trial) left the band's crossings as they were but halved the
   first pass's overflow on the tree's database (776 to 422; 234 to 53
   markers in the spot). That placement and the tree's repair in a session
-  of its own are in the flow from beacb2e on; its detailed route
-  has not run. Fewer clock buffers under the drop-counter gates (the tree
+  of its own are in the flow from beacb2e on: its global route (route-14)
+  overflows by 422 in the first pass and ends the repair rounds at -5.6
+  ps of setup at SS (route-13's: -11.1), and its detailed route has not
+  run. Fewer clock buffers under the drop-counter gates (the tree
   builder's clustering for those nets, or a gate per byte of an entry,
   which is an RTL change) are not tried.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
