@@ -27,7 +27,8 @@ stand in one row of four facing pairs along the north edge, with no rows
 in the 12 um gaps between pairs, and the scan chains are ordered by clock
 leaf after the tree. Every stage estimates wires with the capacitance and
 resistance per um fitted to an earlier run's extraction, and global
-placement holds 30% of the sites back over the ingress drop counters (and, from beacb2e on, 35% at the foot of the ingress wall).
+placement holds 30% of the sites back over the ingress drop counters and,
+from beacb2e on, 35% at the foot of the ingress wall.
 
 `make signoff SIGNOFF_ARGS=--record` ran from a clean checkout at f808d9c
 in 220 minutes (signoff-13, `runs/signoff.rst`) and read 130 router
@@ -39,14 +40,16 @@ read **SIGNOFF OPEN**: 25 groups passed and routing, LVS and clocks open
 and hold in both modes at every corner, by sign-off's own extraction),
 electrical, DRC (no judged marker in the windows the deck read), power and
 ir, and every own check of `make signoff` passes. Three groups stay open
-in `signoff/pending`, all in one area, at the register file `ing e1` of
-the second ingress pair (x 66 to 70 um, y 85 to 105 um):
+in `signoff/pending`, all in one area, at and below the register file
+`ing e1` of the second ingress pair (x 50 to 70 um, y 75 to 105 um):
 
-- routing: 11 router markers (six M6 shorts over the register file's east
-  edge, four M2 and M3 shorts and a spacing marker below it);
+- routing: 11 router markers in x 66 to 70 um, y 85 to 105 um (six M6
+  shorts over the register file's east edge, four M2 and M3 shorts and a
+  spacing marker below it);
 - LVS: 10 shorts traced in the GDS from those markers;
 - clock slew: 64.5 ps at TT on 3 of 15,873 register clock pins (limit 60),
-  on a drop-counter leaf net routed through that spot.
+  flops at (51.5, 75.9) um on a drop-counter leaf net routed through that
+  spot.
 
 The congestion there is born in the clock tree stage (`runs/route.rst`).
 A trial that holds sites back at the foot of the ingress wall halved the
