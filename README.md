@@ -192,12 +192,12 @@ Every open item is listed in `signoff/pending`. The main ones:
   all twelve bench runs of `design.json` pass (`scripts/bench_profiles.sh`
   at ecd2e52, 12 minutes), without coverage, mutants or gate-level
   simulation.
-- CI builds through global placement only, and runs just over its aim of
-  20 minutes. `.ci/run` passed in 20 min 17 s on a clean clone of f808d9c
+- CI builds through global placement only, and runs over its aim of 20
+  minutes. `.ci/run` passed in 22 min 51 s on a clean clone of 5e54eca
   with an empty HOME (PATH, `FLOW_HOME` and `PYTHON_EXE` kept), started
-  beside a `make signoff` of 8 threads on the same 15 cores, with the
-  function sign-off and the four-state simulation run beside its flow
-  (29 minutes at 8e8e2a6, where they ran ahead of it).
+  beside a global route stage of 8 threads on the same 15 cores (20 min
+  17 s at f808d9c beside a `make signoff`), with the function sign-off and
+  the four-state simulation run beside its flow.
 - `make signoff` from a clean checkout took 3 h 40 min here with the
   detailed route capped at iteration 11 (signoff-13); with the cap at 22
   it takes about 45 minutes more (route-13's detailed route took 2 h 15
