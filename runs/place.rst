@@ -284,3 +284,26 @@ the wall. The first global pass overflows by about half as much, and in
 the spot by a quarter. Neither database was routed in detail here. The
 blockage and the repair in its own session are the candidate for the
 next full run.
+
+Trial: sites held back beside the pins of ing e1 as well (place-12, cts-9)
+--------------------------------------------------------------------------
+
+route-14's first pass left 75 of its 140 remaining markers in the 20 um
+bin at (60, 100) um, where the second ingress channel meets the pins of
+``ing e1``. place-12 is the flow of beacb2e (``make cts`` in a clone of
+dd4dbf2) with a third partial blockage during global placement, x 69.3 to
+81.3 um, y 95.4 to 125 um (the west half of that channel inside the band),
+at a max density of 50%. ``scripts/route_trial.tcl`` on its split
+database::
+
+    database              overflow   M2    M4    M6   markers   in x 45-75, y 55-115 um
+    cts-7 (place-10)         776    109   443   212      415        234
+    route-14 (beacb2e)       422     67   239   113      154         53
+    cts-9 (place-12)         213      9   169    33       87         16
+
+    setup at placement: +4.3 ps; after the tree's repair -1.2 ps at SS (TNS -3.6 ps), hold +0.5 ps at FF
+    cells after the tree: 89,785 (14,480 um2, 62.1%)
+    nets across the gaps inside the band: ingress 468, middle 43, egress 221
+
+The trial was not carried to the global route stage's repair or to a
+detailed route, and it is not in the flow. It is the next candidate.

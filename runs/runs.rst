@@ -367,6 +367,17 @@ Cells are standard cells without taps and fill.
      - +5.0 (FF)
      - 422
      - not run
+   * - cts-9
+     - place-12: beacb2e with a blockage beside the pins of ing e1 (trial), tree and repair
+     - clock tree, repaired
+     - 75,655
+     - 89,785
+     - 14,480
+     - -1.2
+     - -3.6
+     - +0.5 (FF)
+     - 213 (first pass, scripts/route_trial.tcl)
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

@@ -136,7 +136,11 @@ Every open item is listed in `signoff/pending`. The main ones:
   of its own are in the flow from beacb2e on: its global route (route-14)
   overflows by 422 in the first pass and ends the repair rounds at -5.6
   ps of setup at SS (route-13's: -11.1), and its detailed route has not
-  run. Fewer clock buffers under the drop-counter gates (the tree
+  run. A further trial that also holds half the sites back beside the
+  pins of `ing e1` in the second ingress channel (place-12, cts-9, not in
+  the flow) read 213 overflow and 87 markers in the same pass, with setup
+  at -1.2 ps at SS after the tree's repair (`runs/place.rst`); it is the
+  next candidate. Fewer clock buffers under the drop-counter gates (the tree
   builder's clustering for those nets, or a gate per byte of an entry,
   which is an RTL change) are not tried.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
