@@ -243,9 +243,10 @@ report_line $report "cells new, resized or moved: $changed, nets rerouted with t
 # Route the touched nets and fill again
 global_route -end_incremental -allow_congestion -congestion_iterations 1 \
     -congestion_report_file $reports/7_eco_congestion.rpt
-# Cap the rounds, so that markers left by the main route cannot hold the stage for hours
-# A round on the crowded spot of the ingress drop counters took 15 minutes in the main route, so 5 rounds are run.
-set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 5}]
+# Cap the rounds as the main route does
+# The router's first round routes the whole design again however few nets were touched (ECO on route-9), so the
+# route needs about as many rounds as the main one, which ended clean after iteration 13 on route-14.
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 22}]
 report_line $report "ECO detailed routing rounds at most: $rounds"
 # On DRT-1231 the nets around the named pins are ripped up as well, and the route starts again, three times at most.
 for {set attempt 1} {1} {incr attempt} {
