@@ -233,13 +233,16 @@ Layout review
        that spot, and the detailed route left its last 11 markers, the LVS
        shorts and the slowest clock leaf there (route-13).
      - serious
-     - Open. Holding 35% of the sites back over that foot during global
-       placement (place-11, a trial) gave 422 overflow after the tree and 53
-       markers in the spot; it is in the flow from beacb2e on and
-       has not been routed in detail. The 256 drop-counter entry clocks each
-       reach over about 80 x 47 um of bit-sliced counters and get a
+     - Closed for routing. Holding 35% of the sites back over that foot
+       during global placement (place-11, in the flow from beacb2e on) gave
+       422 overflow after the tree and 53 markers in the spot, and the
+       detailed route of that flow ended clean after iteration 13 (route-14;
+       sign-off read 0 router markers, 0 shorts and 0 opens in signoff-16).
+       The global route still overflows. The 256 drop-counter entry clocks
+       each reach over about 80 x 47 um of bit-sliced counters and get a
        two-level tree of their own, which is the larger cause and is not
-       addressed.
+       addressed; route-14's slowest clock leaf (83.0 ps at TT) is one of
+       them, outside the spot.
      - ``scripts/route_trial.tcl`` on the tree databases of place-10 and
-       place-11, the tree builder's log of cts-7, and the router's report of
-       route-13
+       place-11, the tree builder's log of cts-7, the router's reports of
+       route-13 and route-14, and signoff-16

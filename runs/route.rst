@@ -786,3 +786,38 @@ route-13's 776 and 415. After the two repair rounds::
 +5.0 ps hold). No antenna violation was found. The detailed route of this
 database has not run: the global route still overflows, and the detailed
 route takes about 2 h 15 min, more than the time left for it.
+
+route-14: the detailed route
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at e4cbc36 (whose flow files equal
+beacb2e's) ran in a clone at 12 threads on route-14's global route, so
+that it started at the detailed route. The route ended clean after
+iteration 13, in 1 h 05 min (iterations 0 to 2 ran beside a global route
+stage of 3 threads)::
+
+    iteration    0      1      2     3    4    5    6   7   8   9  10  11  12  13
+    markers  64823  22394  19134  2628  803  273  132  86  47  24   6   4   4   0
+    minutes   14.1   15.6   13.6   8.3  3.2  1.3  0.8 1.0 3.9 0.9 0.5 0.3 0.2 0.8
+
+route-13, on route-11's global route, had 130 markers after iteration 11
+and 11 after iteration 22. No antenna violation was found. The finish
+stage read 91,145 cells (14,747 um2, 63.1%) and, on its own extraction::
+
+    slow     setup WNS    21.7 ps, TNS       0.0 ps, hold WNS  -13.4 ps
+    typical  setup WNS   259.5 ps, TNS       0.0 ps, hold WNS   -9.1 ps
+    fast     setup WNS   332.5 ps, TNS       0.0 ps, hold WNS   -9.2 ps
+
+and a worst register clock slew of 83.0 ps at TT. The ECO's flavour swaps
+(68, for hold) brought hold to -0.1 ps at SS and -5.3 ps at FF, where one
+endpoint is left: ``scan_in[1]`` through its port buffer (a BUFx2 already
+of the slowest flavour) to ``u_ing_pool.port_limit[279]$_DFF_P_/SI``, the
+first flop of a chain, with 14.3 fF of wire between them and a capture
+clock 35 ps later than the launch. Every other hold endpoint has 5 ps or
+more. Six register clock pins are over 60 ps at TT, on three drop-counter
+leaf nets of ``u_stats.g_space[1]``; the worst, 83.0 ps, is
+``u_stats.g_space[1].g_entry[72].value[6]`` at (160.5, 65.3) um on the
+leaf of ``g_entry[72]``, whose BUFx12f stands at (183.9, 79.4) um and
+whose other 8 flops spread over x 160 to 195 um; the other two leaves
+read 60.2 to 61.4 ps. Both need added cells, which only the ECO's cell
+edits make (eco-14).

@@ -357,16 +357,27 @@ Cells are standard cells without taps and fill.
      - 422 (first pass, scripts/route_trial.tcl)
      - not run
    * - route-14
-     - cts-8, make route-global at beacb2e (in a clone)
-     - global route with two repair rounds; detailed route not run
+     - cts-8, make route-global at beacb2e (in a clone), detailed route within make signoff at e4cbc36
+     - global route with two repair rounds; detailed route clean after iteration 13; finish
      - 75,655
-     - not read
-     - not read
-     - -5.6
-     - -13.5
-     - +5.0 (FF)
+     - 91,145 (finish)
+     - 14,747 (finish)
+     - +21.7 (extracted)
+     - 0
+     - -13.4 (SS, extracted)
      - 422
-     - not run
+     - 0 router markers
+   * - eco-14
+     - route-14's finish, make eco ECO_CELLS=0 within make signoff at e4cbc36
+     - 68 flavour swaps for hold, no routing; signoff-16 read it
+     - 75,655
+     - 91,145
+     - 14,747
+     - +21.7 (sign-off)
+     - 0
+     - -6.7 (FF, sign-off, one scan input)
+     - 422
+     - 0 router markers
    * - cts-9
      - place-12: beacb2e with a blockage beside the pins of ing e1 (trial), tree and repair
      - clock tree, repaired

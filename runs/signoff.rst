@@ -1,6 +1,44 @@
 Sign-off runs
 =============
 
+signoff-16: route-14, the flow of beacb2e routed in detail
+----------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at e4cbc36 (flow files
+as at beacb2e) ran in a clone whose build held route-14's stages through
+the global route, so that it ran the detailed route (route-14,
+``route.rst``), the finish, the ECO's flavour swaps (68 for hold, no cell
+edits: ``ECO_CELLS=0`` was the default then), the views, the own checks
+and ``signoff run`` whole. The clone stood where the locked limits could
+not be found, so the lock was not compared. The own checks all passed
+(0 banned masters in 75,663, 91,153 and the database's 379,149
+instances, SLVT 15.3% and 13.2%, 407 south pins, floorplan, four-state
+60,545 checks in each of two runs, scan shift through 17 chains).
+The verdict::
+
+    SIGNOFF FAIL afc_engine (not signed off): 23 passed; failed: routing, lvs, slack; open: clocks
+
+Routing and LVS failed only on their pending rows, which described
+route-13 and had nothing left to cover: the router left no marker, the
+routing check read 0 violations, 0 shorts and 0 of 91,921 signal nets
+open, and LVS traced 0 shorts and 0 opens in the GDS. Slack failed on one
+hold endpoint; the clock slew stays open::
+
+    setup/func/SS  +21.7 ps  u_egr_front.enq_index2[3]$_DFF_P_/QN to u_egr_adm.port_room$_DFF_P_/D
+    setup/func/TT  +294.1 ps, setup/func/FF +407.1 ps (an output; +419.1 ps between registers)
+    setup/shift    +704.9 ps SS, +825.7 ps TT, +889.0 ps FF
+    hold/func      -1.5 ps SS, -3.0 ps TT, -6.7 ps FF, all on scan_in[1] to u_ing_pool.port_limit[279]$_DFF_P_/SI, 1 of 33,028 endpoints
+    hold/shift     as in func at every corner
+    clock slew     83.0 ps at TT (limit 60) on u_stats.g_space[1].g_entry[72].value[6]$_DFF_P_/CLK, 7 of 15,873 pins over
+
+Electrical passed (worst slew 312 ps against 320 at SS), the port
+registers lie within 34.4 ps of the mean at SS (limit 57.1), power is
+68.14 mW at TT, static IR drop 2.38% on VDD (16.7 mV) and 2.16% on VSS,
+and the DRC deck ran 258 rules on 62 of 308 windows with no judged marker
+(50,439 markers of 17 rules that stock blocks also break are not
+judged). The figures are in ``signoff.csv``; the layout picture is
+``runs/route14.png``.
+
 signoff-15: route-13, the detailed route run to iteration 22
 ------------------------------------------------------------
 
@@ -100,7 +138,7 @@ could not be found (signoff-14 compared it). Open::
             130 router markers, 126 of them at the register file ing e1 (route.rst)
     SIGNOFF FAIL afc_engine (not signed off): 23 passed; failed: drc; open: routing, lvs, clocks
 
-The layout picture of route-11 is in the history before signoff-15; ``runs/route13.png`` is route-13's.
+The layout pictures of route-11 and route-13 are in the history before signoff-15 and signoff-16.
 
 signoff-12: make signoff from a clean checkout
 ----------------------------------------------

@@ -30,67 +30,60 @@ resistance per um fitted to an earlier run's extraction, and global
 placement holds 30% of the sites back over the ingress drop counters and,
 from beacb2e on, 35% at the foot of the ingress wall.
 
-`make signoff SIGNOFF_ARGS=--record` ran from a clean checkout at f808d9c
-in 220 minutes (signoff-13, `runs/signoff.rst`) and read 130 router
-markers after a detailed route capped at iteration 11. The detailed route
-now runs to iteration 22: `make signoff SIGNOFF_ARGS=--record` at f1df858
-(signoff-15), on the same global route, ended it with 11 markers, and
-read **SIGNOFF OPEN**: 25 groups passed and routing, LVS and clocks open
-(`runs/signoff.csv`). The groups that pass include the lock, slack (setup
-and hold in both modes at every corner, by sign-off's own extraction),
-electrical, DRC (no judged marker in the windows the deck read), power and
-ir, and every own check of `make signoff` passes. Three groups stay open
-in `signoff/pending`, all in one area, at and below the register file
-`ing e1` of the second ingress pair (x 50 to 70 um, y 75 to 105 um):
+The newest whole run is signoff-16: `make signoff SIGNOFF_ARGS=--record`
+at e4cbc36, whose flow files equal beacb2e's (`runs/signoff.rst`). Its
+detailed route ended clean after iteration 13 (route-14), and sign-off
+read **SIGNOFF FAIL**: 23 groups passed; routing and LVS failed only on
+their pending rows, which still described route-13 and had nothing left
+to cover (0 router markers, 0 shorts, 0 opens; the rows are now removed);
+slack failed on one hold endpoint; clocks stayed open. The groups that
+pass include slack's setup in both modes at every corner, electrical,
+DRC (no judged marker in the windows the deck read), power and ir, and
+every own check of `make signoff` passes. What is open:
 
-- routing: 11 router markers in x 66 to 70 um, y 85 to 105 um (six M6
-  shorts over the register file's east edge, four M2 and M3 shorts and a
-  spacing marker below it);
-- LVS: 10 shorts traced in the GDS from those markers;
-- clock slew: 64.5 ps at TT on 3 of 15,873 register clock pins (limit 60),
-  flops at (51.5, 75.9) um on a drop-counter leaf net routed through that
-  spot.
+- hold: one endpoint, `scan_in[1]` to the scan input of
+  `u_ing_pool.port_limit[279]`, misses by 1.5 ps at SS, 3.0 at TT and
+  6.7 at FF in both modes; its only cell is a port buffer already of the
+  slowest flavour, so only an added cell mends it;
+- clock slew: 83.0 ps at TT on 7 of 15,873 register clock pins (limit 60),
+  worst on the drop-counter leaf net of `u_stats.g_space[1].g_entry[72]`,
+  whose 9 flops spread over x 160 to 195 um.
 
-The congestion there is born in the clock tree stage (`runs/route.rst`).
-A trial that holds sites back at the foot of the ingress wall halved the
-first global pass's overflow (776 to 422) and cut the spot's markers from
-234 to 53 (`runs/place.rst`, place-11 and cts-8); it is in the flow from
-beacb2e on, with the clock tree's repair in a session of its own,
-and has not been routed in detail yet, so the figures below are those of
-f1df858's flow.
+Both need the ECO stage's cell edits (a leaf split, hold buffers), which
+are on by default from 95e2cc6, with the ECO's detailed route capped at
+22 rounds like the main route's; that ECO has not finished a run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-15, f1df858 |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-16, e4cbc36 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-15, f1df858; 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | +13.8 ps in func at SS (TT +302.4 ps, FF +412.1 ps; shift +746.2 ps at SS) | signoff-15, f1df858 |
-| Hold at SS, TT and FF | no negative slack | +17.7 ps SS, +9.5 ps TT, +4.1 ps FF in both modes, after 80 flavour swaps (-0.4 ps at FF in signoff-12 with 6) | signoff-15, f1df858 |
-| Clock slew | at most 60 ps at TT | 64.5 ps, 3 of 15,873 clock pins over, on one drop-counter leaf net | signoff-15, f1df858 |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 28.1 ps at SS (clk_core) | signoff-15, f1df858 |
-| Routing | no overflow, no marker | 776 overflow at global route (first pass); 11 router markers after the detailed route's 22 iterations, all at the register file `ing e1` | signoff-15; route-13 in runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS 10 shorts; the kit has no antenna rules | signoff-15, f1df858 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-16, e4cbc36; 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | +21.7 ps in func at SS (TT +294.1 ps, FF +407.1 ps; shift +704.9 ps at SS) | signoff-16, e4cbc36 |
+| Hold at SS, TT and FF | no negative slack | -1.5 ps SS, -3.0 ps TT, -6.7 ps FF in both modes, one endpoint (`scan_in[1]`), after 68 flavour swaps | signoff-16, e4cbc36 |
+| Clock slew | at most 60 ps at TT | 83.0 ps, 7 of 15,873 clock pins over, on three drop-counter leaf nets | signoff-16, e4cbc36 |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.4 ps at SS (clk_core), over the plan's 30 | signoff-16, e4cbc36 |
+| Routing | no overflow, no marker | 422 overflow at global route (first pass); 0 router markers after the detailed route's 13 iterations; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-16; route-14 in runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS 0 shorts and 0 opens (failed only on a stale pending row); the kit has no antenna rules | signoff-16, e4cbc36 |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` in CI on the globally placed database, f808d9c |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 13.1% of final cells | own checks of `make signoff`, f808d9c and f1df858 |
-| Static IR drop | within 2.5% a rail | 2.39% (16.7 mV) on VDD, 2.17% on VSS | signoff-15, f1df858 |
-| Power | reported | 67.95 mW at TT on the bench workload (macros 50.0, clock 7.4, leakage 1.3 in signoff-13) | signoff-15, f1df858 |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c and f1df858 |
-| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c and f1df858 |
-| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c and f1df858 |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c and f1df858 |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of `make signoff`, e4cbc36 (13.1% at f1df858) |
+| Static IR drop | within 2.5% a rail | 2.38% (16.7 mV) on VDD, 2.16% on VSS | signoff-16, e4cbc36 |
+| Power | reported | 68.14 mW at TT on the bench workload (macros 50.0, clock 7.6, leakage 1.3) | signoff-16, e4cbc36 |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
+| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c and f1df858 |
-| Size | about 48,000 cells | 75,655 synthesized, 83,561 placed (place-10), 89,806 after the tree (cts-7), 90,864 final (route-11 and route-13), at `N_PROFILES` = 4 | signoff-15's build, f1df858 |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
+| Size | about 48,000 cells | 75,655 synthesized, 91,145 final (route-14), at `N_PROFILES` = 4 | signoff-16, e4cbc36 |
 
-signoff-15's build ran every stage from `make`: place-10, cts-7 and the
-global route of route-11 at f808d9c (signoff-13), then at f1df858 the
-detailed route to iteration 22 (route-13) with its finish, and eco-13 (80
-flavour swaps for hold, no routing). The own checks' figures (SLVT, banned
-masters, south pins, scan shift, four-state, outline) are equal in
-signoff-13 and signoff-15. Earlier runs are in `runs/runs.rst`.
+signoff-16's build held the global route of route-14 (place-11's
+placement and cts-8's tree, made by `make route-global` at beacb2e in a
+clone); at e4cbc36 it ran the detailed route, the finish, eco-14 (68
+flavour swaps for hold, no routing), the views, the own checks and
+`signoff run`. Earlier runs are in `runs/runs.rst`.
 
-![routed design, route-13](runs/route13.png)
+![routed design, route-14](runs/route14.png)
 
 ## RTL freeze
 
@@ -106,75 +99,42 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- The second ingress pair. With no rows in the gaps between register file
-  pairs (894b199), the global route of route-11 and route-13 overflows by
-  776 in its first pass (route-10: 1,283), the egress pairs nearly clean,
-  and most of its 415 markers over and beside the register file `ing e1`
-  on M4 and M6. The detailed route, run to iteration 22, ends with 11
-  markers there (route-13); they give the routing and LVS misses.
-  `scripts/gap_nets.tcl` finds 464 nets inside the register files' band
-  crossing the gap west of `ing e1`, against 233 at the egress pairs:
-  about 200 at each are the tables' own buses, and the ingress excess is
-  adder and compare logic of the ingress front and admission units placed
-  in both ingress channels. Over a register file only M6 runs east and
-  west (`runs/route.rst`). A trial placement that held 60% of the sites
-  back over the two ingress channels cut the ingress wall's crossings from
-  474 to 282, but pushed the logic east, so that the band's crossings rose
-  from 820 to 890 in all (`runs/place.rst`); it was not adopted.
-  The congestion itself is born in the clock tree stage: the same first
-  pass of global routing (`scripts/route_trial.tcl`) overflows by 48 on
-  place-10 and by 776 on cts-7. The tree has 3,635 clock buffers (6.8% of
-  the cell area), 1,394 of them under the 256 drop-counter entry gates,
-  whose 33 flops each spread over about 80 x 47 um because the counters
-  are placed bit-sliced; 303 clock buffers and 181 hold buffers land in
-  the spot under `ing e1`, where place-10 had piled cells to 90% of the
-  rows, and the clock nets route on M4 to M7, the layers that cross the
-  band (`runs/route.rst`). Holding 35% of the sites back at that foot
-  (place-11, a trial) left the band's crossings as they were but halved the
-  first pass's overflow on the tree's database (776 to 422; 234 to 53
-  markers in the spot). That placement and the tree's repair in a session
-  of its own are in the flow from beacb2e on: its global route (route-14)
-  overflows by 422 in the first pass and ends the repair rounds at -5.6
-  ps of setup at SS (route-13's: -11.1), and its detailed route has not
-  run. A further trial that also holds half the sites back beside the
-  pins of `ing e1` in the second ingress channel (place-12, cts-9, not in
-  the flow) read 213 overflow and 87 markers in the same pass, with setup
-  at -1.2 ps at SS after the tree's repair (`runs/place.rst`); it is the
-  next candidate. Fewer clock buffers under the drop-counter gates (the tree
-  builder's clustering for those nets, or a gate per byte of an entry,
-  which is an RTL change) are not tried.
+- Hold and clock slew (signoff-16), above: both need added cells on the
+  routed database, which the ECO stage makes from 95e2cc6 on.
+- The ECO's cell edits have not routed yet. On route-10 they stalled at
+  about 5,600 markers after five rounds, on route-9 the router stopped
+  with DRT-1231 on an untouched pin, and on route-11's routed database the
+  router, run again with no edit at all (route-12), started its first
+  round over every worker; so the ECO's detailed route costs about a main
+  route (1 h 05 min for route-14's), and is now capped at 22 rounds like
+  the main route. A first run on route-14's finish was killed by the
+  kernel for memory in its first routing round, beside a whole sign-off
+  run.
+- The global route still overflows, although the detailed route ends
+  clean: 422 after its first pass on the flow from beacb2e (776 before),
+  most of it at the second ingress pair. The congestion is born in the
+  clock tree stage: the same first pass (`scripts/route_trial.tcl`)
+  overflows by 48 on place-10 and by 776 on cts-7. The tree has 3,635
+  clock buffers (6.8% of the cell area), 1,394 of them under the 256
+  drop-counter entry gates, whose 33 flops each spread over about 80 x 47
+  um because the counters are placed bit-sliced (`runs/route.rst`).
+  Holding 35% of the sites back at the foot of the ingress wall (in the
+  flow from beacb2e) halved that pass's overflow, and the detailed route
+  then ended clean (route-14). A trial that also holds half the sites back
+  beside the pins of `ing e1` (place-12, cts-9, not in the flow) reads 213
+  overflow in the first pass and 232 on its repaired global route (380 for
+  route-14), with setup at -18.0 ps at SS after the global route's repair
+  (route-14: -5.6); its detailed route has not run. Fewer clock buffers
+  under the drop-counter gates (the tree builder's clustering for those
+  nets, or a gate per byte of an entry, which is an RTL change) are not
+  tried.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` on the trial placement, after the tree, the splits and
   the scan reordering in the same session; the repair on a fresh read of
   the tree's database ran clean, so the repair now runs in a session of
   its own. The crash was not reduced further.
-- The detailed route runs to iteration 22 and took 2 h 15 min in route-13;
-  the database is written only at the end, and the router cannot resume on
-  it.
-- The ECO stage's cell edits do not route. On route-10 they split 21 clock
-  leaf nets, upsized 6 clock buffers and added 75 hold buffers, and the
-  detailed route of the 796 nets they touched stalled at about 5,600
-  markers after five rounds, shorts on every layer up to M7
-  (`runs/route.rst`). The cause is the detailed router itself: run again
-  on route-11's routed database with no edit at all (route-12, a trial),
-  it ran pin access and track assignment for the whole design again,
-  started its first round over every worker and stopped with DRT-1231 on
-  a pin that nothing had touched, as the ECO's route had on route-9. So a
-  routed database cannot take a cell edit here, and the routing rounds that
-  are needed run in the main route. The stage's first step, flavour swaps
-  that need no routing, works: it closed hold with 80 swaps on route-13
-  (+4.1 ps at FF by sign-off), so `make eco` stops after the swaps by
-  default.
-- Hold at FF is met by 4.1 ps, setup at SS by 13.8 ps (signoff-15).
-- Clock slew is 64.5 ps at TT on 3 register clock pins of one drop-counter
-  leaf net (`u_stats.g_space[0].g_entry[56]`), against the limit of 60,
-  although the tree stage and the global route stage split every leaf net
-  over their thresholds: its estimate there was 38.1 ps at SS, and the
-  router took it through the crowded spot under `ing e1` with 34 um each
-  on M2 and M3. Its driver is already the largest clock buffer, the
-  tree's buffers are LVT by the plan, and a split needs a cell edit, which
-  a routed database cannot take here; a split limit below 38 ps would
-  split 269 of the 2,661 leaf nets.
+- The detailed route writes its database only at the end, and the router
+  cannot resume on it.
 - Ordering the chains by clock leaf doubled the chain wire between flops
   (53.8 mm against 25.1 mm in cts-6), because many drop-counter leaves
   hold only a few flops of a chain.
@@ -203,11 +163,13 @@ Every open item is listed in `signoff/pending`. The main ones:
   17 s at f808d9c beside a `make signoff`), with the function sign-off and
   the four-state simulation run beside its flow.
 - `make signoff` from a clean checkout took 3 h 40 min here with the
-  detailed route capped at iteration 11 (signoff-13); with the cap at 22
-  it takes about 45 minutes more (route-13's detailed route took 2 h 15
-  min against route-11's 1 h 29 min). The run before it (signoff-12 at 894b199) lost its build
-  and record file with the machine before they were copied; its figures
-  are those read off its log at the time.
+  detailed route capped at iteration 11 (signoff-13). The flow from
+  beacb2e adds a session for the tree's repair; its detailed route took
+  1 h 05 min (route-14), and the ECO's cell edits add about as much again.
+  No clean-checkout run of the current flow has been timed. The run
+  signoff-12 (894b199) lost its build and record file with the machine
+  before they were copied; its figures are those read off its log at the
+  time.
 
 ## Tools
 
@@ -226,7 +188,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
-| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database, threshold-voltage swaps for setup and hold, which need no routing; `ECO_CELLS=1` adds cell edits with a reroute, which do not converge yet |
+| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then clock leaf splits, hold buffers and repair with a detailed route of up to 22 rounds (`ECO_CELLS=0` stops after the swaps) |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
