@@ -821,3 +821,31 @@ leaf of ``g_entry[72]``, whose BUFx12f stands at (183.9, 79.4) um and
 whose other 8 flops spread over x 160 to 195 um; the other two leaves
 read 60.2 to 61.4 ps. Both need added cells, which only the ECO's cell
 edits make (eco-14).
+
+route-15 (trial): global route of cts-9
+---------------------------------------
+
+``make route-global`` at 3 threads in the clone of cts-9 (the flow of
+beacb2e with half the sites also held back beside the pins of ``ing e1``,
+``place.rst``), beside route-14's detailed route; 26 min, 4.0 GB at
+most. First pass 213 overflow and 87 markers, then::
+
+    before repair           slow setup WNS  -66.8 ps, TNS -43186.8 ps, hold  -9.8 ps; fast hold -29.1 ps
+    after repair round 1    slow setup WNS  -19.6 ps, TNS   -113.5 ps, hold  +9.7 ps; fast hold  +4.9 ps
+    after repair round 2    slow setup WNS  -18.0 ps, TNS    -84.6 ps, hold  +9.7 ps; fast hold  +5.0 ps
+
+The worst path at SS after the repair runs from
+``u_ing_pool.gen_pool[0].shared[3]`` through 32 cells to
+``u_ing_adm.shared_room[15]`` (-18.1 ps by global-route parasitics);
+route-14 ended its repair at -5.6 ps. The repair rounds report no
+overflow of their own, so ``scripts/route_trial.tcl`` routed each
+repaired global-route database again from its first pass, for a like
+comparison::
+
+    database                  overflow  markers  in the spot (x 45 to 75, y 55 to 115 um)
+    route-13 (f1df858)             784      491  234
+    route-14 (beacb2e)             380      120   49
+    route-15 (trial)               232       69   22
+
+route-14's detailed route then ended clean, so the trial's routability
+gain is not needed for routing; its detailed route has not run.

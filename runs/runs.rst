@@ -389,6 +389,17 @@ Cells are standard cells without taps and fill.
      - +0.5 (FF)
      - 213 (first pass, scripts/route_trial.tcl)
      - not run
+   * - route-15
+     - cts-9, make route-global in its clone (trial, not in the flow)
+     - global route with two repair rounds; detailed route not run
+     - 75,655
+     - not read
+     - not read
+     - -18.0
+     - -84.6
+     - +5.0 (FF)
+     - 213
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
