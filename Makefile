@@ -54,11 +54,11 @@ ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAI
 FINISH_INPUTS = flow/common.tcl flow/corners.tcl flow/finish.tcl
 FINISH_STAMP := $(BUILD)/stamps/finish-$(call digest,$(ROUTE_STAMP),$(FINISH_INPUTS))
 
-# The ECO swaps flavours and then adds and moves cells and routes again; ECO_CELLS=0 stops it after the swaps
-# On route-10, whose main route left about 50 markers, the detailed route of those edits stalled at about 5,600;
-# route-14's main route ended clean with a hold miss and a slow clock leaf that only cell edits mend.
-ECO_CELLS ?= 1
-# Rounds of the ECO's detailed route at most: its first round routes the whole design again
+# The ECO stops after its flavour swaps unless ECO_CELLS=1 asks for its cell edits too
+# Their detailed route has not converged: on route-10 it stalled at about 5,600 markers, and on route-14's clean
+# route (eco-15) at 1,704 from its eighth round on, around the split clock leaves, with hold at -48 ps at FF.
+ECO_CELLS ?= 0
+# Rounds of the ECO's detailed route at most
 ECO_ROUTE_ROUNDS ?= 22
 ECO_INPUTS = flow/common.tcl flow/corners.tcl flow/eco_vt.tcl flow/eco.tcl
 ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP) $(ECO_CELLS) $(ECO_ROUTE_ROUNDS),$(ECO_INPUTS))
@@ -161,7 +161,7 @@ $(FINISH_STAMP): | $(ROUTE_STAMP)
 	rm -f $(BUILD)/stamps/finish-*
 	touch $@
 
-# The ECO swaps flavours first, which needs no routing, and then, unless ECO_CELLS=0, adds and moves cells and routes
+# The ECO swaps flavours first, which needs no routing, and then, with ECO_CELLS=1, adds and moves cells and routes
 # again.
 $(ECO_STAMP): | $(FINISH_STAMP)
 	$(call logged,$(BUILD)/logs/7_1_eco_vt.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_vt.tcl)

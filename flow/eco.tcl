@@ -244,8 +244,8 @@ report_line $report "cells new, resized or moved: $changed, nets rerouted with t
 global_route -end_incremental -allow_congestion -congestion_iterations 1 \
     -congestion_report_file $reports/7_eco_congestion.rpt
 # Cap the rounds as the main route does
-# The router's first round routes the whole design again however few nets were touched (ECO on route-9), so the
-# route needs about as many rounds as the main one, which ended clean after iteration 13 on route-14.
+# On route-9 the router's first round counted as many markers as a route from scratch. On route-14's clean route
+# (eco-15) it counted 5,389, and from the eighth round on the rounds took seconds and left 1,704 as they were.
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 22}]
 report_line $report "ECO detailed routing rounds at most: $rounds"
 # On DRT-1231 the nets around the named pins are ripped up as well, and the route starts again, three times at most.
