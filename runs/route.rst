@@ -849,3 +849,41 @@ comparison::
 
 route-14's detailed route then ended clean, so the trial's routability
 gain is not needed for routing; its detailed route has not run.
+
+eco-15: the ECO's cell edits on route-14
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 95e2cc6, which turned the ECO's
+cell edits on by default and capped their detailed route at 22 rounds,
+ran in a clone whose build was a copy of signoff-16's, so that it started
+at the ECO. A first run, started beside signoff-16's ``signoff run``, was
+killed by the kernel for memory in its first routing round (the router
+held 31 GB, sign-off's routing check 10 GB more). Run again alone, the
+ECO read the finish stage's parasitics, made the same 68 flavour swaps as
+eco-14, and then::
+
+    clock leaf nets split for slew: 10
+    clock buffers upsized for slew: 3
+    repair_timing -hold: 27 endpoints from -16.0 ps, 35 hold buffers
+    cells new, resized or moved: 48, nets rerouted with their neighbours': 412
+    detailed route attempt 1 stopped on 1 pins without access, 17 nets around them ripped up
+    detailed route attempt 2 stopped on 1 pins without access, 15 nets around them ripped up
+    detailed route markers after the ECO: 1704
+
+Both stops were DRT-1231 on the scan enable pin of a drop-counter flop
+that nothing had touched (``g_space[0].g_entry[105].value[20]`` in round
+0, ``g_space[1].g_entry[96].value[22]`` in round 2). The third attempt's
+rounds read 6,003, 2,392, 2,112, 1,803, 1,736, 1,709, 1,707, 1,706 and
+1,704 markers; from round 8 to round 22 each took 7 s and left the 1,704
+as they were (40.9 GB at most). The markers lie around the split leaves:
+1,357 of them in x 120 to 200 um, y 60 to 100 um, 771 shorts on M2 to M7,
+mostly with the supplies and with the parent nets of the split leaves
+(``clknet_0_u_stats.g_space[1].g_entry[8].gated_clock`` and others). On
+that route's extraction the worst register clock slew was 72.0 ps at TT
+and hold read -35.0 ps at SS and -48.1 ps at FF, on scan hops into the
+split leaves of ``g_entry[75]`` and ``g_entry[8]``: the repair had timed
+the new nets with wire load models (EST-0027), and their routes are
+shorted. The run was stopped in its ``signoff run``, and the cell edits
+are off by default again (31b4cce). This is the third ECO with cell edits
+that did not route (route-9: DRT-1231; route-10: about 5,600 markers;
+eco-15).

@@ -378,6 +378,17 @@ Cells are standard cells without taps and fill.
      - -6.7 (FF, sign-off, one scan input)
      - 422
      - 0 router markers
+   * - eco-15
+     - route-14's finish, make eco with ECO_CELLS=1 within make signoff at 95e2cc6 (in a clone)
+     - 68 flavour swaps, 10 clock leaf splits, 3 clock buffers upsized, 35 hold buffers; detailed route stalled
+     - 75,655
+     - 91,190
+     - 14,753
+     - +21.3 (extracted)
+     - 0
+     - -48.1 (FF, extracted, shorted route)
+     - 422
+     - 1,704 router markers
    * - cts-9
      - place-12: beacb2e with a blockage beside the pins of ing e1 (trial), tree and repair
      - clock tree, repaired
@@ -420,8 +431,9 @@ Records
   chains ordered by clock leaf), on place-9 (cts-6) and on place-10
   (cts-7).
 * ``route.rst``: routing of cts-3 (route-1 to route-4), of cts-4 (route-5
-  to route-7), of cts-5 (route-8 and route-9), of cts-6 (route-10) and of
-  cts-7 (route-11), the measures of the ingress spot and of the second
-  ingress pair's wall, and the ECO's swaps.
+  to route-7), of cts-5 (route-8 and route-9), of cts-6 (route-10), of
+  cts-7 (route-11 to route-13), of cts-8 (route-14) and of cts-9
+  (route-15), the measures of the ingress spot and of the second ingress
+  pair's wall, the ECO's swaps and its cell edits (eco-15).
 * ``signoff.rst``: the whole sign-off runs from signoff-9 on; the newest
   one's figures are in ``signoff.csv``.
