@@ -49,9 +49,11 @@ every own check of `make signoff` passes. What is open:
   worst on the drop-counter leaf net of `u_stats.g_space[1].g_entry[72]`,
   whose 9 flops spread over x 160 to 195 um.
 
-Both need the ECO stage's cell edits (a leaf split, hold buffers), which
-are on by default from 95e2cc6, with the ECO's detailed route capped at
-22 rounds like the main route's; that ECO has not finished a run yet.
+Both need added cells on the routed database (a leaf split, a delay
+cell), and the ECO stage's cell edits do not route here: on route-14's
+clean route (eco-15) their detailed route stalled at 1,704 markers around
+the split leaves, as it had stalled or stopped on route-9 and route-10.
+Both items stand in `signoff/pending` with that reason.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,17 +101,22 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- Hold and clock slew (signoff-16), above: both need added cells on the
-  routed database, which the ECO stage makes from 95e2cc6 on.
-- The ECO's cell edits have not routed yet. On route-10 they stalled at
-  about 5,600 markers after five rounds, on route-9 the router stopped
-  with DRT-1231 on an untouched pin, and on route-11's routed database the
-  router, run again with no edit at all (route-12), started its first
-  round over every worker; so the ECO's detailed route costs about a main
-  route (1 h 05 min for route-14's), and is now capped at 22 rounds like
-  the main route. A first run on route-14's finish was killed by the
-  kernel for memory in its first routing round, beside a whole sign-off
-  run.
+- Hold and clock slew (signoff-16), above. The ECO's cell edits have not
+  routed in three attempts. On route-9 the router stopped with DRT-1231
+  on a pin that nothing had touched; on route-10 it stalled at about
+  5,600 markers after five rounds; on route-14's clean route (eco-15, with
+  the rounds capped at 22) it split 10 clock leaf nets, upsized 3 clock
+  buffers and added 35 hold buffers, stopped twice on DRT-1231 on
+  untouched scan enable pins, and in its third attempt stalled at 1,704
+  markers from round 8 on, around the split leaves, where hold then read
+  -48.1 ps at FF on the shorted routes (`runs/route.rst`). Rounds 8 to
+  22 took seconds each and changed nothing, so more rounds would not have
+  cleared them; why the router leaves them was not found. Not tried: dropping every wire and
+  routing the whole design again from the stored guides after the edits
+  (about a main route, 1 h 05 min), and timing the new nets on estimated
+  wires ahead of the hold repair, which used wire load models (EST-0027).
+  A routed database also cannot take the rounds that a main route lacks
+  (route-12).
 - The global route still overflows, although the detailed route ends
   clean: 422 after its first pass on the flow from beacb2e (776 before),
   most of it at the second ingress pair. The congestion is born in the
@@ -188,7 +195,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
-| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then clock leaf splits, hold buffers and repair with a detailed route of up to 22 rounds (`ECO_CELLS=0` stops after the swaps) |
+| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, `ECO_CELLS=1` adds clock leaf splits, hold buffers and repair with a detailed route of up to 22 rounds, which does not converge here (eco-15) |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
