@@ -887,3 +887,13 @@ shorted. The run was stopped in its ``signoff run``, and the cell edits
 are off by default again (31b4cce). This is the third ECO with cell edits
 that did not route (route-9: DRT-1231; route-10: about 5,600 markers;
 eco-15).
+
+A flavour swap of the capture flop alone does not mend the hold miss of
+eco-14. On the final database of signoff-16 with the finish stage's
+parasitics, a trial (not in the flow) swapped
+``u_ing_pool.port_limit[279]$_DFF_P_`` in place and read hold at its scan
+input at FF: SDFHx1 LVT -5.3 ps (as built), RVT -1.6 ps, SLVT -11.1 ps;
+the larger SDFHx4 RVT read +4.3 ps, but a larger flop has another
+outline and needs routing. Setup at the flop stayed above 296 ps in each
+case. Sign-off read this endpoint 1.4 ps worse than the finish stage's
+extraction.
