@@ -1,6 +1,25 @@
 Sign-off runs
 =============
 
+signoff-17: route-14 at 31b4cce, the pending list brought up to date
+--------------------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at 31b4cce, in a clone
+whose build was signoff-16's. The ECO stage's inputs had changed (a
+comment in ``flow/eco.tcl``, and the round cap in its digest), so the
+ECO ran again with ``ECO_CELLS=0`` and made the same 68 flavour swaps,
+and the views, the own checks and ``signoff run`` whole followed. The
+clone stood where the locked limits could not be found, so the lock was
+not compared. The own checks all passed (as in signoff-16), make ended
+with status 0, and the verdict is::
+
+    SIGNOFF OPEN afc_engine (not signed off): 25 passed; open: slack, clocks
+
+Every figure equals signoff-16's (``signoff.csv`` is unchanged): routing
+and LVS pass with 0 markers, 0 shorts and 0 opens; slack is open on the
+one hold endpoint (-6.7 ps at FF) and clocks on the clock slew (83.0
+ps at TT), both under their pending rows.
+
 signoff-16: route-14, the flow of beacb2e routed in detail
 ----------------------------------------------------------
 

@@ -30,21 +30,22 @@ resistance per um fitted to an earlier run's extraction, and global
 placement holds 30% of the sites back over the ingress drop counters and,
 from beacb2e on, 35% at the foot of the ingress wall.
 
-The newest whole run is signoff-16: `make signoff SIGNOFF_ARGS=--record`
-at e4cbc36, whose flow files equal beacb2e's (`runs/signoff.rst`). Its
-detailed route ended clean after iteration 13 (route-14), and sign-off
-read **SIGNOFF FAIL**: 23 groups passed; routing and LVS failed only on
-their pending rows, which still described route-13 and had nothing left
-to cover (0 router markers, 0 shorts, 0 opens; the rows are now removed);
-slack failed on one hold endpoint; clocks stayed open. The groups that
-pass include slack's setup in both modes at every corner, electrical,
-DRC (no judged marker in the windows the deck read), power and ir, and
-every own check of `make signoff` passes. What is open:
+The newest whole run is signoff-17: `make signoff SIGNOFF_ARGS=--record`
+at 31b4cce, on the build of signoff-16 (e4cbc36, whose flow files equal
+beacb2e's), which ran the detailed route of route-14 (`runs/signoff.rst`).
+The detailed route ended clean after iteration 13, and sign-off reads
+**SIGNOFF OPEN**: 25 groups pass, among them routing (0 router markers,
+0 violations, 0 shorts, 0 opens), LVS (0 shorts, 0 opens), setup in both
+modes at every corner, electrical, DRC (no judged marker in the windows
+the deck read), power and ir, and every own check of `make signoff`
+passes. Two groups stay open, both in `signoff/pending`:
 
 - hold: one endpoint, `scan_in[1]` to the scan input of
   `u_ing_pool.port_limit[279]`, misses by 1.5 ps at SS, 3.0 at TT and
   6.7 at FF in both modes; its only cell is a port buffer already of the
-  slowest flavour, so only an added cell mends it;
+  slowest flavour, and the capture flop in RVT would still read -1.6 ps
+  at FF on the finish stage's extraction (a trial), so only an added or
+  larger cell mends it;
 - clock slew: 83.0 ps at TT on 7 of 15,873 register clock pins (limit 60),
   worst on the drop-counter leaf net of `u_stats.g_space[1].g_entry[72]`,
   whose 9 flops spread over x 160 to 195 um.
@@ -57,33 +58,35 @@ Both items stand in `signoff/pending` with that reason.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-16, e4cbc36 |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-17, 31b4cce (signoff-16, e4cbc36) |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-16, e4cbc36; 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | +21.7 ps in func at SS (TT +294.1 ps, FF +407.1 ps; shift +704.9 ps at SS) | signoff-16, e4cbc36 |
-| Hold at SS, TT and FF | no negative slack | -1.5 ps SS, -3.0 ps TT, -6.7 ps FF in both modes, one endpoint (`scan_in[1]`), after 68 flavour swaps | signoff-16, e4cbc36 |
-| Clock slew | at most 60 ps at TT | 83.0 ps, 7 of 15,873 clock pins over, on three drop-counter leaf nets | signoff-16, e4cbc36 |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.4 ps at SS (clk_core), over the plan's 30 | signoff-16, e4cbc36 |
-| Routing | no overflow, no marker | 422 overflow at global route (first pass); 0 router markers after the detailed route's 13 iterations; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-16; route-14 in runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS 0 shorts and 0 opens (failed only on a stale pending row); the kit has no antenna rules | signoff-16, e4cbc36 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-17, 31b4cce (signoff-16, e4cbc36); 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | +21.7 ps in func at SS (TT +294.1 ps, FF +407.1 ps; shift +704.9 ps at SS) | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Hold at SS, TT and FF | no negative slack | -1.5 ps SS, -3.0 ps TT, -6.7 ps FF in both modes, one endpoint (`scan_in[1]`), after 68 flavour swaps | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Clock slew | at most 60 ps at TT | 83.0 ps, 7 of 15,873 clock pins over, on three drop-counter leaf nets | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.4 ps at SS (clk_core), over the plan's 30 | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Routing | no overflow, no marker | 422 overflow at global route (first pass); 0 router markers after the detailed route's 13 iterations; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-17, 31b4cce; route-14 in runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS (0 shorts, 0 opens) and routing pass; the kit has no antenna rules | signoff-17, 31b4cce (signoff-16, e4cbc36) |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` in CI on the globally placed database, f808d9c |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of `make signoff`, e4cbc36 (13.1% at f1df858) |
-| Static IR drop | within 2.5% a rail | 2.38% (16.7 mV) on VDD, 2.16% on VSS | signoff-16, e4cbc36 |
-| Power | reported | 68.14 mW at TT on the bench workload (macros 50.0, clock 7.6, leakage 1.3) | signoff-16, e4cbc36 |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
-| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
-| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of `make signoff`, e4cbc36 and 31b4cce (13.1% at f1df858) |
+| Static IR drop | within 2.5% a rail | 2.38% (16.7 mV) on VDD, 2.16% on VSS | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Power | reported | 68.14 mW at TT on the bench workload (macros 50.0, clock 7.6, leakage 1.3) | signoff-17, 31b4cce (signoff-16, e4cbc36) |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c, f1df858, e4cbc36 and 31b4cce |
+| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c, f1df858, e4cbc36 and 31b4cce |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c, f1df858, e4cbc36 and 31b4cce |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c, f1df858, e4cbc36 and 31b4cce |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c, f1df858 and e4cbc36 |
-| Size | about 48,000 cells | 75,655 synthesized, 91,145 final (route-14), at `N_PROFILES` = 4 | signoff-16, e4cbc36 |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c, f1df858, e4cbc36 and 31b4cce |
+| Size | about 48,000 cells | 75,655 synthesized, 91,145 final (route-14), at `N_PROFILES` = 4 | signoff-17, 31b4cce (signoff-16, e4cbc36) |
 
 signoff-16's build held the global route of route-14 (place-11's
 placement and cts-8's tree, made by `make route-global` at beacb2e in a
 clone); at e4cbc36 it ran the detailed route, the finish, eco-14 (68
 flavour swaps for hold, no routing), the views, the own checks and
-`signoff run`. Earlier runs are in `runs/runs.rst`.
+`signoff run`, and at 31b4cce (signoff-17) the ECO's swaps again, the
+views, the own checks and `signoff run`, with the same figures. Earlier
+runs are in `runs/runs.rst`.
 
 ![routed design, route-14](runs/route14.png)
 
@@ -101,7 +104,7 @@ checks coverage on every landing.
 
 Every open item is listed in `signoff/pending`. The main ones:
 
-- Hold and clock slew (signoff-16), above. The ECO's cell edits have not
+- Hold and clock slew (signoff-17), above. The ECO's cell edits have not
   routed in three attempts. On route-9 the router stopped with DRT-1231
   on a pin that nothing had touched; on route-10 it stalled at about
   5,600 markers after five rounds; on route-14's clean route (eco-15, with
