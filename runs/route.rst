@@ -897,3 +897,34 @@ the larger SDFHx4 RVT read +4.3 ps, but a larger flop has another
 outline and needs routing. Setup at the flop stayed above 296 ps in each
 case. Sign-off read this endpoint 1.4 ps worse than the finish stage's
 extraction.
+
+eco-16 (trial): the ECO's cell edits with a whole detailed route
+----------------------------------------------------------------
+
+A trial, not in the flow: ``make eco ECO_CELLS=1`` with
+``ECO_REROUTE_ALL=1`` in a clone of 31b4cce whose ``flow/eco.tcl``
+(uncommitted) drops every signal wire after the edits' incremental global
+route, so that the detailed route runs over the whole design from the
+stored guides; the build was a copy of signoff-16's. The edits were
+eco-15's (68 swaps, 10 leaf splits, 3 buffers upsized, 35 hold buffers;
+91,554 nets' wires dropped). The detailed route ended clean after
+iteration 13, in 1 h 20 min (40.7 GB at most)::
+
+    iteration    0      1      2     3    4    5    6   7   8   9  10  11  12  13
+    markers  64677  21509  18828  2305  724  170  121  98  60  60  36   3   3   0
+
+So routing converges this way. Timing did not, on the stage's own
+extraction::
+
+    slow     setup WNS    20.7 ps, TNS       0.0 ps, hold WNS  -25.2 ps
+    typical  setup WNS   260.5 ps, TNS       0.0 ps, hold WNS  -34.3 ps
+    fast     setup WNS   333.7 ps, TNS       0.0 ps, hold WNS  -39.8 ps
+
+and the worst register clock slew was 74.1 ps at TT (83.0 before). The
+latest register clock arrival at SS rose from 362.0 to 383.9 ps: the
+split leaves' copies hang on their parent nets farther out, so their
+flops are clocked later, and scan hops into them miss hold; the hold
+repair had timed the new nets with wire load models (EST-0027), so it did
+not see this. No sign-off ran on it. The split as written (a clone of the
+leaf buffer at the centroid of the far half of its flops, on the same
+parent) is therefore not the fix for the slow leaves.

@@ -389,6 +389,17 @@ Cells are standard cells without taps and fill.
      - -48.1 (FF, extracted, shorted route)
      - 422
      - 1,704 router markers
+   * - eco-16
+     - route-14's finish, make eco ECO_CELLS=1 with every signal wire dropped after the edits (trial, in a clone of 31b4cce)
+     - eco-15's edits, whole detailed route, clean after iteration 13
+     - 75,655
+     - 91,190
+     - 14,753
+     - +20.7 (extracted)
+     - 0
+     - -39.8 (FF, extracted)
+     - 422
+     - 0 router markers
    * - cts-9
      - place-12: beacb2e with a blockage beside the pins of ing e1 (trial), tree and repair
      - clock tree, repaired

@@ -114,10 +114,15 @@ Every open item is listed in `signoff/pending`. The main ones:
   markers from round 8 on, around the split leaves, where hold then read
   -48.1 ps at FF on the shorted routes (`runs/route.rst`). Rounds 8 to
   22 took seconds each and changed nothing, so more rounds would not have
-  cleared them; why the router leaves them was not found. Not tried: dropping every wire and
-  routing the whole design again from the stored guides after the edits
-  (about a main route, 1 h 05 min), and timing the new nets on estimated
-  wires ahead of the hold repair, which used wire load models (EST-0027).
+  cleared them; why the router leaves them was not found. A trial that
+  dropped every signal wire after the same edits and routed the whole
+  design again from the stored guides (eco-16, not in the flow) ended
+  clean after iteration 13 in 1 h 20 min, but read hold -39.8 ps at FF
+  and clock slew 74.1 ps at TT: the split leaves' copies are clocked up
+  to 22 ps later, and the hold repair had timed the new nets with wire
+  load models (EST-0027). Not tried: a split that keeps the leaf's
+  latency (a new leaf level, or a copy placed by the parent), and timing
+  the new nets on estimated wires ahead of the hold repair.
   A routed database also cannot take the rounds that a main route lacks
   (route-12).
 - The global route still overflows, although the detailed route ends
