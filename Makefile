@@ -54,15 +54,19 @@ ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAI
 FINISH_INPUTS = flow/common.tcl flow/corners.tcl flow/finish.tcl
 FINISH_STAMP := $(BUILD)/stamps/finish-$(call digest,$(ROUTE_STAMP),$(FINISH_INPUTS))
 
-# The ECO adds delay buffers on the hold misses after its flavour swaps; ECO_CELLS=0 stops after the swaps
+# The ECO, after its flavour swaps, buffers the far ends of clock leaves whose register clock pins see a slow edge and
+# adds delay buffers on the hold misses; ECO_CELLS=0 stops after the swaps
 # Its earlier cell edits (clock leaf splits, buffers sized up, a general hold repair) did not route: on route-10 the
 # route stalled at about 5,600 markers, and on route-14 (eco-15) at 1,704, after two stops on DRT-1231 in one session.
 # The delay buffers alone, each attempt in its own session, routed clean on route-14 (eco-17).
 ECO_CELLS ?= 1
 # Rounds of the ECO's detailed route at most
 ECO_ROUTE_ROUNDS ?= 22
+# Passes at most: each reads the last one's routed and extracted result, and a pass that buffers clock leaves leaves
+# its hold misses to the next
+ECO_PASSES ?= 4
 ECO_INPUTS = flow/common.tcl flow/corners.tcl flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl
-ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP) $(ECO_CELLS) $(ECO_ROUTE_ROUNDS),$(ECO_INPUTS))
+ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP) $(ECO_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_PASSES),$(ECO_INPUTS))
 
 VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl
 VIEWS_STAMP := $(BUILD)/stamps/views-$(call digest,$(ECO_STAMP),$(VIEWS_INPUTS))
@@ -162,21 +166,24 @@ $(FINISH_STAMP): | $(ROUTE_STAMP)
 	rm -f $(BUILD)/stamps/finish-*
 	touch $@
 
-# The ECO swaps flavours first, which needs no routing, and then, with ECO_CELLS=1, adds delay buffers on the hold
-# misses and routes them in detail. Each attempt of that route runs in a session of its own; an attempt that stops
+# The ECO swaps flavours first, which needs no routing, and then, with ECO_CELLS=1, in passes: each buffers slow clock
+# leaf ends or adds delay buffers on the hold misses and routes them in detail, and the last pass is one that finds
+# nothing to mend, or the ECO_PASSES-th. Each attempt of that route runs in a session of its own; an attempt that stops
 # on a pin without access (exit status 3) notes the pin, and the next one routes its net again too.
 $(ECO_STAMP): | $(FINISH_STAMP)
 	$(call logged,$(BUILD)/logs/7_1_eco_vt.log,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_vt.tcl)
-	$(call logged,$(BUILD)/logs/7_eco.log,BUILD_DIR=$(BUILD) ECO_CELLS=$(ECO_CELLS) $(OPENROAD) flow/eco.tcl)
-	if [ -f $(BUILD)/results/7_eco_nets.txt ]; then \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	    BUILD_DIR=$(BUILD) ECO_CELLS=$(ECO_CELLS) ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl \
+	        > $(BUILD)/logs/7_eco_$$pass.log 2>&1 || { tail -n 30 $(BUILD)/logs/7_eco_$$pass.log; exit 1; }; \
+	    if [ ! -f $(BUILD)/results/7_eco_nets.txt ]; then break; fi; \
 	    for attempt in 1 2 3 4; do \
 	        status=0; \
-	        BUILD_DIR=$(BUILD) ECO_ATTEMPT=$$attempt ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) $(OPENROAD) flow/eco_route.tcl \
-	            > $(BUILD)/logs/7_2_eco_route_$$attempt.log 2>&1 || status=$$?; \
+	        BUILD_DIR=$(BUILD) ECO_PASS=$$pass ECO_ATTEMPT=$$attempt ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	            $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/7_2_eco_route_$${pass}_$$attempt.log 2>&1 || status=$$?; \
 	        if [ $$status = 0 ]; then break; fi; \
-	        if [ $$status != 3 ] || [ $$attempt = 4 ]; then tail -n 30 $(BUILD)/logs/7_2_eco_route_$$attempt.log; exit 1; fi; \
+	        if [ $$status != 3 ] || [ $$attempt = 4 ]; then tail -n 30 $(BUILD)/logs/7_2_eco_route_$${pass}_$$attempt.log; exit 1; fi; \
 	    done; \
-	fi
+	done
 	$(call stream_gds,7_eco)
 	rm -f $(BUILD)/stamps/eco-*
 	touch $@

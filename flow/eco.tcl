@@ -12,7 +12,10 @@ apply_settings
 set clock_tree_built 1
 read_sdc constraints/afc_engine_flow.sdc
 set block [ord::get_db_block]
-set report [open $reports/7_eco.rpt w]
+# The Makefile runs the stage in passes, each reading the last one's routed and extracted result
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set report [open $reports/7_eco.rpt [expr {$pass == 1 ? "w" : "a"}]]
+report_line $report "ECO pass $pass"
 # The route of eco_route.tcl runs only when this stage leaves its list of nets
 file delete -force $results/7_eco_nets.txt $results/7_eco_edit.odb
 
@@ -72,7 +75,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set clock_slew [expr {max($clock_slew, [[lindex [$pin vertices] 0] slew_scenes_string rise [list [sta::find_scene typical]] max 0 2])}]
 }
 report_line $report [format "worst register clock slew at the typical corner: %.1f ps" $clock_slew]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_slew <= 55.0 && [dict size $marked] == 0} {
+# Clock pins above this slew at the typical corner get a buffer of their own leaf (sign-off's limit is 60 ps)
+set slew_select [expr {[info exists ::env(ECO_SLEW_SELECT)] ? $::env(ECO_SLEW_SELECT) : 57.0}]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $clock_slew <= $slew_select && [dict size $marked] == 0} {
     report_line $report "nothing to repair, the database is left as it is"
     close $report
     exit
@@ -90,6 +95,86 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Split the clock leaves whose register clock pins see a slow edge
+# On route-14 the slowest pins hung at the far ends of drop-counter leaf nets: the worst flop lay 38 um from its leaf
+# buffer on a 93 um wire, 24 um of it on M3, and a stronger driver barely helped. Each such leaf keeps the pins
+# within reach of its buffer, and every other pin moves to a new buffer beside its cluster, which hangs on the leaf
+# net itself, so that only that leaf is routed again: copies of the leaf buffer hung on the parent net (a trial on
+# route-14) rerouted the parent and clocked the entry's other leaves up to 20 ps later. Moving only the slow pins
+# was not enough: the leaf net routed again among finished wires came out longer for the pins that stayed (the
+# first try of eco-20: the worst pin rose to 92.6 ps on a leaf that had read 57.5). A buffer takes pins of one leaf
+# that lie within 20 um of each other (Manhattan), all pairs, so that its own net stays short.
+proc list_sum {values} {
+    return [expr [join [concat 0 $values] +]]
+}
+proc slew_typical {pin} {
+    return [[lindex [$pin vertices] 0] slew_scenes_string rise [list [sta::find_scene typical]] max 0 2]
+}
+set leaf_reach [expr {1000 * ([info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) : 20.0)}]
+set slow_leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[slew_typical $pin] > $slew_select} {
+        set net [get_nets -of_objects $pin]
+        dict set slow_leaves [get_full_name $net] $net
+    }
+}
+set clusters {}
+set touched_leaves {}
+dict for {net_name net} $slow_leaves {
+    set loads {}
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {[get_property $pin direction] eq "output"} {
+            set driver [get_cells -of_objects $pin]
+            set driver_x $x
+            set driver_y $y
+        } else {
+            lappend loads [list $pin $x $y]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [get_property $driver ref_name]]} {
+        error "eco: clock net $net_name has no buffer driving it"
+    }
+    set far {}
+    foreach load $loads {
+        lassign $load pin x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach || [slew_typical $pin] > $slew_select} {
+            lappend far $load
+        }
+    }
+    dict set touched_leaves $net_name 1
+    set groups {}
+    foreach member $far {
+        lassign $member pin x y
+        # Join the first group whose every pin lies within reach of this one, or start a group
+        set placed 0
+        for {set index 0} {$index < [llength $groups] && !$placed} {incr index} {
+            set near 1
+            foreach other [lindex $groups $index] {
+                if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) > 20000} {
+                    set near 0
+                }
+            }
+            if {$near} {
+                lset groups $index [concat [lindex $groups $index] [list $member]]
+                set placed 1
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $member]
+        }
+    }
+    foreach group $groups {
+        lappend clusters [list $net_name $group]
+    }
+}
+report_line $report [format "leaf nets with a register clock pin above %.1f ps at the typical corner: %d, split into %d clusters" \
+    $slew_select [dict size $slow_leaves] [llength $clusters]]
+if {[llength $clusters] > 40} {
+    error "eco: [llength $clusters] clusters of far clock pins; this stage splits a few leaves only"
+}
+
 # Find the hold misses
 # Only endpoints below the selection slack get cells, each a chain of delay buffers in front of its pin that lifts it to
 # the target. On route-14 the one miss was a scan input, scan_in[1] to u_ing_pool.port_limit[279]/SI, whose path has
@@ -97,18 +182,40 @@ foreach inst [$block getInsts] {
 # hold repair here added 35 buffers and split clock leaves (eco-15), and a leaf split that hangs a copy on the parent
 # net reroutes that net and clocked the entry's other leaves up to 20 ps later, which broke hold on their scan hops
 # (eco-16, and a trial on route-14 with four copies: -17.4 ps at FF).
+# A pass that splits clock leaves moves the clocks of those leaves' pins, which its parasitics cannot time until the
+# new nets are routed and extracted, so a hold miss that starts or ends on a register of such a leaf waits for the
+# next pass.
 set hold_select [expr {[info exists ::env(ECO_HOLD_SELECT)] ? $::env(ECO_HOLD_SELECT) : 2.0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 10.0}]
 # A BUFx2 RVT adds about 8 ps at FF with one scan input as its load.
 set hold_step 8.0
 set hold_cell BUFx2_ASAP7_75t_R
-set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_select -group_path_count 1000 -endpoint_path_count 1] {
-    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+proc register_leaf {object} {
+    set cells [get_cells -quiet -of_objects $object]
+    if {$cells eq ""} {
+        return ""
+    }
+    set clock [get_pins -quiet -of_objects $cells -filter "lib_pin_name == CLK"]
+    if {$clock eq ""} {
+        return ""
+    }
+    return [get_full_name [get_nets -of_objects [lindex $clock 0]]]
 }
-report_line $report "hold endpoints below [format %.1f $hold_select] ps: [llength $misses]"
-if {[llength $misses] == 0} {
-    report_line $report "no hold endpoint to mend; nothing is added, and what is above stays open"
+set misses {}
+set waiting 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_select -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set startpoint [get_property $path startpoint]
+    if {[dict exists $touched_leaves [register_leaf $endpoint]] || [dict exists $touched_leaves [register_leaf $startpoint]]} {
+        incr waiting
+        continue
+    }
+    lappend misses [list $endpoint [get_property $path slack]]
+}
+report_line $report "hold endpoints below [format %.1f $hold_select] ps: [expr {[llength $misses] + $waiting}], $waiting of them\
+    on split leaves, which wait for the next pass"
+if {[llength $clusters] == 0 && [llength $misses] == 0} {
+    report_line $report "no clock pin or hold endpoint to mend; nothing is added, and what is above stays open"
     close $report
     exit
 }
@@ -116,9 +223,32 @@ if {[llength $misses] > 50} {
     error "eco: [llength $misses] hold endpoints below the selection slack; this stage adds delay cells to a few only"
 }
 
-# Add the delay buffers on the routed database
 remove_fillers
 global_route -start_incremental
+
+# Add a clock buffer at the middle of each cluster
+set slew_cell BUFx4f_ASAP7_75t_L
+set index 0
+foreach cluster $clusters {
+    lassign $cluster net_name group
+    set pins [lmap member $group {lindex $member 0}]
+    set x [expr {[list_sum [lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[list_sum [lmap member $group {lindex $member 2}]] / [llength $group]}]
+    set name eco_clk_${pass}_$index
+    set taken [join [lmap pin $pins {format "%s (%.1f ps)" [get_full_name $pin] [slew_typical $pin]}] ", "]
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name eco_clk_net_${pass}_$index
+    # The new net is the one that the first pin now sits on; the tool may add a number to the names given
+    lassign [lindex $group 0] pin
+    set new_net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getNet]
+    $new_net setSigType CLOCK
+    set name [[[$new_net getFirstOutput] getInst] getName]
+    report_line $report [format "clock leaf %s: %s at (%.2f, %.2f) takes %s" $net_name $name [expr {$x / 1000.0}] \
+        [expr {$y / 1000.0}] $taken]
+    incr index
+}
+
+# Add the delay buffers
 set index 0
 foreach miss $misses {
     lassign $miss pin slack
@@ -129,7 +259,7 @@ foreach miss $misses {
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
             -location [list [expr {($x - 1500) / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name eco_hold_${index}_$step -net_name eco_hold_net_${index}_$step
+            -buffer_name eco_hold_${pass}_${index}_$step -net_name eco_hold_net_${pass}_${index}_$step
     }
     report_line $report [format "hold endpoint %s at %+.1f ps: %d delay buffers" [get_full_name $pin] $slack $count]
     incr index
@@ -158,6 +288,10 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    if {![dict exists $before $name]} {
+        lassign [$inst getLocation] x y
+        report_line $report [format "new cell %s placed at (%.2f, %.2f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

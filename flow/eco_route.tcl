@@ -12,6 +12,7 @@ set clock_tree_built 1
 read_sdc constraints/afc_engine_flow.sdc
 set block [ord::get_db_block]
 set attempt $::env(ECO_ATTEMPT)
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set report [open $reports/7_eco.rpt a]
 
 # Drop the wires of the edited nets, and of the nets whose pins had no access point in an earlier attempt
@@ -48,15 +49,15 @@ foreach name [lsort -unique $names] {
     }
     incr dropped
 }
-report_line $report "detailed route attempt $attempt: wires of $dropped nets dropped"
+report_line $report "pass $pass, detailed route attempt $attempt: wires of $dropped nets dropped"
 
 # Cap the rounds as the main route does
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 22}]
-utl::teeFileBegin $reports/7_eco_route_$attempt.log
+utl::teeFileBegin $reports/7_eco_route_${pass}_$attempt.log
 set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $rounds -verbose 1} message]
 utl::teeFileEnd
 if {$failed} {
-    set handle [open $reports/7_eco_route_$attempt.log]
+    set handle [open $reports/7_eco_route_${pass}_$attempt.log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
     close $handle
     if {[llength $pins] == 0} {
