@@ -93,14 +93,17 @@ First review
      - minor
      - Each macro gets a leaf buffer of its own, and the tree is rebalanced
        before hold repair.
-     - Clock slew and skew of the clock tree run (not yet run)
+     - Sign-off's clock slew and skew: signoff-20 (b4270e8), 53.6 ps of
+       slew at TT; the register files +15.5 to +32.6 ps from the mean arrival
+       at TT (eco-20's extraction)
    * - R11
      - With ``scan_en`` held at 1 in the flow, no edge passed the clock
        gates, so shift hold went unrepaired.
      - minor
      - The flow's constraints leave ``scan_en`` free. Only the sign-off
        modes hold it.
-     - Sign-off hold in ``shift`` at the fast corner (not yet run)
+     - Sign-off hold in ``shift`` at the fast corner: +2.0 ps in
+       signoff-20 (b4270e8)
    * - R12
      - Spare cells conflict with the rule that every cell serves the
        function.

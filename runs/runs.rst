@@ -411,6 +411,17 @@ Cells are standard cells without taps and fill.
      - +4.5 (FF, extracted)
      - 422
      - 0 router markers
+   * - eco-20
+     - route-14's finish, make eco at 33f84ce on signoff-18's build
+     - 68 swaps; pass 1: 10 slow clock leaves split under 25 BUFx4f LVT buffers and 2 delay buffers; pass 2: 21 delay buffers on the 10 hold misses; both routed clean
+     - 75,655
+     - 91,193
+     - 14,752
+     - +21.7 (extracted)
+     - 0
+     - +2.0 (FF, extracted)
+     - 422
+     - 0 router markers
    * - cts-9
      - place-12: beacb2e with a blockage beside the pins of ing e1 (trial), tree and repair
      - clock tree, repaired
@@ -456,6 +467,7 @@ Records
   to route-7), of cts-5 (route-8 and route-9), of cts-6 (route-10), of
   cts-7 (route-11 to route-13), of cts-8 (route-14) and of cts-9
   (route-15), the measures of the ingress spot and of the second ingress
-  pair's wall, the ECO's swaps and its cell edits (eco-15).
+  pair's wall, the ECO's swaps and its cell edits (eco-15 to eco-17, and
+  eco-20's clock leaf splits).
 * ``signoff.rst``: the whole sign-off runs from signoff-9 on; the newest
   one's figures are in ``signoff.csv``.

@@ -1,6 +1,43 @@
 Sign-off runs
 =============
 
+signoff-20: route-14 with eco-20 (clock leaves split), signed off
+-----------------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at b4270e8, in the main
+checkout (the locked limits beside it, so the lock was compared and
+passed), on signoff-18's build after ``make eco`` at 33f84ce (eco-20,
+``route.rst``: 68 flavour swaps; ten slow clock leaves split under 25
+BUFx4f LVT buffers; 23 BUFx2 RVT delay buffers in two passes; both
+detailed routes clean), then the views, the own checks and ``signoff
+run``. The work tree differed from b4270e8 only in the records under
+``runs/`` and a comment of ``scripts/layout_picture.tcl``. The own checks
+all passed (0 banned masters in 75,663, 91,201 and the database's 379,042
+instances; SLVT 15.3% and 13.2%; 407 south pins; floorplan; four-state
+60,545 checks in each of two runs; scan shift through 17 chains). The
+verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold in both modes at every corner::
+
+    setup  func   SS +21.7 ps   TT +294.1 ps   FF +407.6 ps
+    setup  shift  SS +704.6 ps  TT +825.0 ps   FF +888.4 ps
+    hold   both   SS +11.8 ps   TT +9.8 ps     FF +2.0 ps
+
+The worst hold endpoint at FF is a scan hop into a split leaf,
+u_stats.g_space[1].g_entry[39].value[30] to
+u_stats.g_space[1].g_entry[37].value[30]/SI. Clock slew 53.6 ps at TT
+(limit 60; 83.0 in signoff-19), worst at
+u_stats.g_space[0].g_entry[72].value[15], 0 of 15,873 pins over. Port
+registers 34.7 ps from the mean at SS (limit 57.1; the plan's 30 is
+exceeded). Routing 0 violations, 0 shorts, 0 opens; LVS 0 shorts, 0 opens;
+DRC 0 judged markers (62 of 308 windows; 50,491 markers of 17
+stock-broken rules not judged); IR 2.38% on VDD (16.7 mV), 2.16% on VSS;
+power 68.14 mW at TT (macros 50.0, clock 7.6, leakage 1.3); 91,193 cells,
+14,752.0 um2, 63.1%; wire 1.067 m. The figures are in ``signoff.csv``;
+the layout picture is ``runs/eco20.png``.
+
 signoff-19: route-14 with eco-17, the hold row removed
 ------------------------------------------------------
 

@@ -1,6 +1,6 @@
 # Picture of the final database without the power grid, as the finish stage saves it
-# Usage: openroad -exit -no_init -gui scripts/layout_picture.tcl, with PICTURE naming the PNG to write (the ECO stages
-# save none, so a picture of the final database after them comes from here).
+# Usage: QT_QPA_PLATFORM=offscreen BUILD_DIR=build/flow openroad -exit -no_init scripts/layout_picture.tcl, with PICTURE
+# naming the PNG to write. The ECO stages save none, so a picture of the final database after them comes from here.
 
 source flow/common.tcl
 if {![info exists ::env(PICTURE)]} {

@@ -17,9 +17,17 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and every layout stage are complete at full
-size, and the RTL is frozen.
+The design is **signed off**: signoff-20 (`make signoff THREADS=12
+SIGNOFF_ARGS=--record` at b4270e8, main checkout, lock compared) reads
+**SIGNOFF PASS**, 28 groups passed, with every own check of `make signoff`
+passing. The figures below come from that run unless a row says otherwise;
+its build is route-14's finish with the ECO of 33f84ce (eco-20). What is
+still open is listed under Open items and in `signoff/pending`: the size
+against the plan and the global route's overflow, which sign-off does not
+judge as failures, and a few weaknesses of the flow and the tests.
+
+The RTL, the reference model, the testbench, the constraints and every
+layout stage are complete at full size, and the RTL is frozen.
 
 The plan's floorplan, two 2 x 2 clusters of register files, could not be
 routed on M1 to M7 (route-4, `runs/route.rst`). The register files now
@@ -30,52 +38,39 @@ resistance per um fitted to an earlier run's extraction, and global
 placement holds 30% of the sites back over the ingress drop counters and,
 from beacb2e on, 35% at the foot of the ingress wall.
 
-The newest whole run is signoff-19: `signoff run signoff/afc_engine.toml
---record` at a73892f, on the build of signoff-18 (`make signoff
-SIGNOFF_ARGS=--record` at 8049b7a), which ran the ECO of 8049b7a (eco-17)
-on route-14's finish in signoff-16's build (`runs/signoff.rst`). eco-17
-put two delay buffers in front of the one hold miss of signoff-17
-(`scan_in[1]` to the scan input of `u_ing_pool.port_limit[279]`) and
-routed them clean. Sign-off reads **SIGNOFF OPEN**: 27 groups pass, among
-them slack (setup and hold in both modes at every corner), routing (0
-router markers, 0 violations, 0 shorts, 0 opens), LVS (0 shorts, 0 opens),
-electrical, DRC (no judged marker in the windows the deck read), power and
-ir, and every own check of `make signoff` passes (signoff-18). One group
-stays open, in `signoff/pending`:
-
-- clock slew: 83.0 ps at TT on 7 of 15,873 register clock pins (limit 60),
-  worst on the drop-counter leaf net of `u_stats.g_space[1].g_entry[72]`,
-  whose worst flop lies 38 um from its leaf buffer on a 93 um wire.
-
-Three trials on route-14 (A to C in `runs/route.rst`) did not mend it: the
-leaf nets routed again came back on their stored guides unchanged, a
-double width rule did not route in the drop counters, and copies of the
-leaf buffers hung on the parent nets clocked the entries' other leaves
-later (hold -17.4 ps at FF).
+The last open sign-off item was clock slew (83.0 ps at TT against 60, on
+the far flops of drop-counter leaf nets). The ECO stage now splits each
+leaf net that has a register clock pin above 57 ps: the pins more than
+20 um from the leaf buffer move to new LVT buffers beside their groups,
+hung on the leaf net, and a later pass puts delay buffers in front of the
+scan hops that the later clocks made miss hold (eco-20 in
+`runs/route.rst`: 25 clock buffers, 23 delay buffers, both detailed routes
+clean). Clock slew is 53.6 ps at TT. Hold at FF is +2.0 ps, the thinnest
+margin of the design.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-19, a73892f (signoff-18, 8049b7a) |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-20, b4270e8 |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-19, a73892f (signoff-18, 8049b7a); 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | +21.7 ps in func at SS (TT +294.1 ps, FF +406.0 ps; shift +705.2 ps at SS) | signoff-19, a73892f (signoff-18, 8049b7a) |
-| Hold at SS, TT and FF | no negative slack | +11.8 ps SS, +10.1 ps TT, +4.1 ps FF in both modes, after 68 flavour swaps and two delay buffers (eco-17) | signoff-19, a73892f (signoff-18, 8049b7a) |
-| Clock slew | at most 60 ps at TT | 83.0 ps, 7 of 15,873 clock pins over, on three drop-counter leaf nets | signoff-19, a73892f (signoff-18, 8049b7a) |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.6 ps at SS (clk_core), over the plan's 30 | signoff-19, a73892f (signoff-18, 8049b7a) |
-| Routing | no overflow, no marker | 422 overflow at global route (first pass); 0 router markers after the detailed route's 13 iterations and eco-17's route; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-19, a73892f; route-14 and eco-17 in runs/route.rst |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS (0 shorts, 0 opens) and routing pass; the kit has no antenna rules | signoff-19, a73892f (signoff-18, 8049b7a) |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-20, b4270e8; 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | +21.7 ps in func at SS (TT +294.1 ps, FF +407.6 ps; shift +704.6 ps at SS) | signoff-20, b4270e8 |
+| Hold at SS, TT and FF | no negative slack | +11.8 ps SS, +9.8 ps TT, +2.0 ps FF in both modes, after 68 flavour swaps and 23 delay buffers (eco-20) | signoff-20, b4270e8 |
+| Clock slew | at most 60 ps at TT | 53.6 ps, 0 of 15,873 clock pins over, after eco-20 split ten drop-counter leaf nets (83.0 ps before, signoff-19) | signoff-20, b4270e8 |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.7 ps at SS (clk_core), over the plan's 30 | signoff-20, b4270e8 |
+| Routing | no overflow, no marker | 422 overflow at global route (first pass); 0 router markers after the detailed route's 13 iterations and eco-20's two routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-20, b4270e8; route-14 and eco-20 in runs/route.rst |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained, sdc and DRC (258 rules, 62 of 308 windows) pass; LVS (0 shorts, 0 opens), routing, clocks, slack, power and ir pass; the kit has no antenna rules | signoff-20, b4270e8 |
 | Logic checks on the clock tree netlist | pass | structure, equiv, rtl, crossings and gatesim pass | `signoff --only` on cts-3's database, 1acc437 |
 | Port budgets and constraints | as specified | early sign-off passes sdc, constrained, exceptions and placement | `signoff --early` in CI on the globally placed database, f808d9c |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of `make signoff`, 8049b7a (and e4cbc36, 31b4cce) |
-| Static IR drop | within 2.5% a rail | 2.38% (16.7 mV) on VDD, 2.16% on VSS | signoff-17, 31b4cce; VDD 2.38% again in signoff-19, a73892f |
-| Power | reported | 68.14 mW at TT on the bench workload (macros 50.0, clock 7.6, leakage 1.3) | signoff-19, a73892f (signoff-18, 8049b7a) |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce and 8049b7a |
-| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce and 8049b7a |
-| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce and 8049b7a |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce and 8049b7a |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of `make signoff`, b4270e8 (and e4cbc36, 31b4cce, 8049b7a) |
+| Static IR drop | within 2.5% a rail | 2.38% (16.7 mV) on VDD, 2.16% on VSS | signoff-20, b4270e8 |
+| Power | reported | 68.14 mW at TT on the bench workload (macros 50.0, clock 7.6, leakage 1.3) | signoff-20, b4270e8 |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce, 8049b7a and b4270e8 |
+| South pin order | bit for bit | matches, 407 pins | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce, 8049b7a and b4270e8 |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce, 8049b7a and b4270e8 |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce, 8049b7a and b4270e8 |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce and 8049b7a |
-| Size | about 48,000 cells | 75,655 synthesized, 91,147 final (route-14 with eco-17), at `N_PROFILES` = 4 | signoff-19, a73892f (signoff-18, 8049b7a) |
+| Outline | 1.6:1, 54% start | 214.7 x 134.2 um die, 54.0%; floorplan check passes | own checks of `make signoff`, f808d9c, f1df858, e4cbc36, 31b4cce, 8049b7a and b4270e8 |
+| Size | about 48,000 cells | 75,655 synthesized, 91,193 final (route-14 with eco-20), at `N_PROFILES` = 4 | signoff-20, b4270e8 |
 
 signoff-16's build held the global route of route-14 (place-11's
 placement and cts-8's tree, made by `make route-global` at beacb2e in a
@@ -85,10 +80,12 @@ flavour swaps for hold, no routing), the views, the own checks and
 same figures; at 8049b7a (signoff-18) the ECO with its delay buffers
 (eco-17), the views, the own checks and `signoff run`, whose verdict was
 FAIL only because the hold row of the pending list had nothing left under
-it; the row was removed for signoff-19. Earlier runs are in
-`runs/runs.rst`.
+it; the row was removed for signoff-19. At 33f84ce the ECO ran again with
+the clock leaf splits (eco-20), and at b4270e8, with the clock slew row
+removed from the pending list, `make signoff` made signoff-20. Earlier
+runs are in `runs/runs.rst`.
 
-![routed design, route-14](runs/route14.png)
+![routed design after eco-20](runs/eco20.png)
 
 ## RTL freeze
 
@@ -102,22 +99,28 @@ checks coverage on every landing.
 
 ## Open items
 
-Every open item is listed in `signoff/pending`. The main ones:
+`signoff/pending` holds the two items that the specification's targets
+leave open although sign-off passes: the size against the plan and the
+global route's overflow. The rest are weaknesses of the flow and the
+tests, listed here.
 
-- Clock slew (signoff-19), above. Hold is closed by eco-17's two delay
-  buffers. The ECO's earlier cell edits had not routed in three attempts
-  (route-9, route-10, eco-15 on route-14): the router stopped with
-  DRT-1231 on a pin that nothing had touched, and the attempt that
-  followed in the same session kept the stopped round's markers to its
-  last round (74 and 90 in trials on route-14, 1,704 in eco-15). Each
-  attempt now runs in a session of its own. A whole reroute after eco-15's
-  edits (eco-16) routed clean but its leaf splits made hold -39.8 ps at FF.
-  For the slow leaves, not yet tried: a split that keeps the leaf's
-  latency without rerouting the parent net (a new leaf level under the
-  same buffer, with hold delay on the scan hops into it), and, ahead of
-  the main route, a lower split limit for the drop-counter leaves in the
-  tree stage. A routed database also cannot take the rounds that a main
-  route lacks (route-12).
+- Hold at FF is +2.0 ps (signoff-20), on a scan hop into a split clock
+  leaf (`u_stats.g_space[1].g_entry[39].value[30]` to
+  `g_entry[37].value[30]`/SI). The ECO's delay buffers aim at +10 ps but
+  are chosen only below +2 ps, so this endpoint got none; the ECO's own
+  extraction read the same +2.0 ps. Any later edit near the drop
+  counters needs the ECO's hold pass again.
+- The clock leaf splits are an ECO on the routed database: the tree stage
+  still builds drop-counter leaves that spread over 47 to 66 um, and the
+  ECO takes two passes (about 80 minutes, 37 GB a route session) to mend
+  them. Splitting those leaves in the tree stage, ahead of the main route,
+  is not tried. Moving only the slow pins to new buffers did not serve:
+  the leaves routed again among finished wires got longer for the pins
+  that stayed (92.6 ps, `runs/route.rst`, eco-20).
+- The ECO's detailed route still stops once with DRT-1231 on the scan
+  enable pin of `u_stats.g_space[0].g_entry[105].value[20]` after the
+  first edit of each run; the second attempt, in a new session with that
+  net routed again, goes on clean.
 - The global route still overflows, although the detailed route ends
   clean: 422 after its first pass on the flow from beacb2e (776 before),
   most of it at the second ingress pair. The congestion is born in the
@@ -173,7 +176,8 @@ Every open item is listed in `signoff/pending`. The main ones:
 - `make signoff` from a clean checkout took 3 h 40 min here with the
   detailed route capped at iteration 11 (signoff-13). The flow from
   beacb2e adds a session for the tree's repair; its detailed route took
-  1 h 05 min (route-14), and the ECO's cell edits add about as much again.
+  1 h 05 min (route-14), and the ECO's two passes about 80 minutes
+  (eco-20).
   No clean-checkout run of the current flow has been timed. The run
   signoff-12 (894b199) lost its build and record file with the machine
   before they were copied; its figures are those read off its log at the
@@ -196,7 +200,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
-| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) delay buffers in front of the few hold endpoints below 2 ps, routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access) |
+| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) up to `ECO_PASSES` (4) passes, each on the last one's routed and extracted result: clock leaf nets with a register clock pin above 57 ps at TT are split under new LVT buffers for their far pins, and the hold endpoints below 2 ps get delay buffers (those on a leaf split in the same pass wait for the next); each pass is routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access), and the first pass that finds nothing to mend ends the stage |
 | `make views` | hand-off views: Liberty for each corner, each in a session of its own, LEF, SPEF, GDS, netlist and SDC |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
@@ -207,6 +211,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/macro_crossings.py` | routed horizontal wires crossing a register file column in a DEF, by layer and net group |
 | `scripts/route_trial.tcl` | the first pass of the route-global stage alone on any database, with the overflow markers counted by 20 um bin and in a window (errors on a missing database, a bad window or a missing report, seen) |
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
+| `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of `runs/eco20.png` |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
