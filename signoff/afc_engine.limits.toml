@@ -79,3 +79,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_mpps_per_stream"
 min = 875
+
+# Outline at the 54% starting utilization of the frozen RTL (214.7 x 134.2 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 28800

@@ -17,10 +17,15 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is **signed off**: signoff-20 (`make signoff THREADS=12
-SIGNOFF_ARGS=--record` at b4270e8, main checkout, lock compared) reads
-**SIGNOFF PASS**, 28 groups passed, with every own check of `make signoff`
-passing. The figures below come from that run unless a row says otherwise;
+The design passed sign-off **on an assembled build only**: signoff-20
+(`make signoff THREADS=12 SIGNOFF_ARGS=--record` at b4270e8, main checkout,
+lock compared) reads **SIGNOFF PASS**, 28 groups passed, with every own
+check of `make signoff` passing, but its build was made across several
+commits (placement, clock tree and global route at beacb2e, detailed route
+at e4cbc36, the ECO at 33f84ce, views and checks at b4270e8). No run from a
+clean checkout has passed yet, so the design is not signed off. The
+specification's outline goal (a die of at most 28,800 um2) was added to the
+locked limits after signoff-20; that run's die is 28,798.2 um2. The figures below come from that run unless a row says otherwise;
 its build is route-14's finish with the ECO of 33f84ce (eco-20). What is
 still open is listed under Open items and in `signoff/pending`: the size
 against the plan and the global route's overflow, which sign-off does not
