@@ -2,7 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
-THREADS = 8
+# Every stage runs at 8 threads, pinned: a stage repeats exactly only at a fixed thread count, so a THREADS given on
+# the command line is overridden
+override THREADS := 8
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO = fakeregfile_128x64
@@ -68,7 +70,7 @@ ECO_PASSES ?= 4
 ECO_INPUTS = flow/common.tcl flow/corners.tcl flow/eco_vt.tcl flow/eco.tcl flow/eco_route.tcl
 ECO_STAMP := $(BUILD)/stamps/eco-$(call digest,$(FINISH_STAMP) $(ECO_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_PASSES),$(ECO_INPUTS))
 
-VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl
+VIEWS_INPUTS = flow/common.tcl flow/corners.tcl flow/views.tcl flow/views_sdc.tcl scripts/check_handoff.py constraints/afc_engine.sdc
 VIEWS_STAMP := $(BUILD)/stamps/views-$(call digest,$(ECO_STAMP),$(VIEWS_INPUTS))
 
 .PHONY: cell-list synth floorplan pins pdn scan place-global place cts route-global route finish eco gds views signoff south-pins
@@ -204,15 +206,25 @@ define stream_gds
 	    -rd seal_file= -rd tech_file=$(FINAL)/afc_engine.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 endef
 
-# Hand-off views, each timing view in a session of its own
+# Hand-off set, from the final database of the same run: GDS (the register files as empty cells), LEF abstract,
+# Liberty for each mode at each corner (each in a session of its own), final netlist and SPEF, one resolved SDC per
+# mode, and the cell-list script with the lists it built and the command that built them
 HANDOFF = build/handoff
 $(VIEWS_STAMP): | $(ECO_STAMP)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for corner in slow typical fast; do \
-	    $(call logged,$(BUILD)/logs/8_views_$$corner.log,BUILD_DIR=$(BUILD) CORNER=$$corner $(OPENROAD) flow/views.tcl); \
+	for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	        $(call logged,$(BUILD)/logs/8_views_$${mode}_$$corner.log,BUILD_DIR=$(BUILD) MODE=$$mode CORNER=$$corner \
+	            $(OPENROAD) flow/views.tcl); \
+	    done; \
+	    $(call logged,$(BUILD)/logs/8_views_$${mode}_sdc.log,BUILD_DIR=$(BUILD) MODE=$$mode $(OPENROAD) flow/views_sdc.tcl); \
 	done
-	cp $(FINAL)/afc_engine.gds $(FINAL)/afc_engine.v $(HANDOFF)/
-	cp constraints/afc_engine.sdc $(HANDOFF)/
+	cp $(FINAL)/afc_engine.gds $(FINAL)/afc_engine.v $(FINAL)/afc_engine.spef $(HANDOFF)/
+	cp scripts/make_cell_list.py build/celllist/approved.txt build/celllist/dont_use.txt build/celllist/removed.tsv \
+	    $(HANDOFF)/
+	echo "python3 make_cell_list.py --platform $(PLATFORM_DIR) --out ." > $(HANDOFF)/cell_list_command.txt
+	python3 scripts/check_handoff.py $(HANDOFF)
 	rm -f $(BUILD)/stamps/views-*
 	touch $@
 
@@ -229,6 +241,7 @@ signoff: $(VIEWS_STAMP)
 	scripts/four_state.sh || status=1; \
 	python3 scripts/scan_shift.py --netlist $(FINAL)/afc_engine.v --chains $(BUILD)/reports/scan_chains_cts.txt \
 	    --work build/ownchecks/scan_final || status=1; \
+	python3 scripts/check_handoff.py $(HANDOFF) || status=1; \
 	signoff run signoff/afc_engine.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status != 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status

@@ -206,7 +206,9 @@ Layout review
        where detailed routing still left 780 markers after 14 rounds.
      - serious
      - Each chain is ordered by clock leaf after the tree, and the hold margin
-       is 5 ps in the tree and global stages and 3 ps in the ECO. This cut
+       is 5 ps in the tree and global stages and in the ECO (its flavour
+       swaps take hold to 5 ps, and its delay buffers go on every endpoint
+       below 5 ps and lift it to 10 ps). This cut
        the hold buffers to 3,291, but the detailed route of route-8 still
        left 1,587 markers in the same spot after round 10, so the drop
        counters' wiring stayed open until the fix of L3.

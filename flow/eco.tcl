@@ -185,7 +185,9 @@ if {[llength $clusters] > 40} {
 # A pass that splits clock leaves moves the clocks of those leaves' pins, which its parasitics cannot time until the
 # new nets are routed and extracted, so a hold miss that starts or ends on a register of such a leaf waits for the
 # next pass.
-set hold_select [expr {[info exists ::env(ECO_HOLD_SELECT)] ? $::env(ECO_HOLD_SELECT) : 2.0}]
+# Every endpoint below 5 ps is selected: the flow's extraction and sign-off's differ by up to 2.6 ps on scan hops
+# (route-11), and signoff-20's worst hold at FF, +2.0 ps, sat on the earlier 2 ps threshold.
+set hold_select [expr {[info exists ::env(ECO_HOLD_SELECT)] ? $::env(ECO_HOLD_SELECT) : 5.0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 10.0}]
 # A BUFx2 RVT adds about 8 ps at FF with one scan input as its load.
 set hold_step 8.0
