@@ -352,3 +352,325 @@ Every stream takes one descriptor a cycle with no stall, so the throughput
 is 875 Mpps a stream at 875 MHz. The sustained workload of the testbench
 measures it as descriptors a microsecond whose outcome matched the
 reference model.
+
+Sizes and margins
+-----------------
+
+The layout figures below are those of signoff-20 (``make signoff`` at
+b4270e8) wherever no other run is named, and the next sign-off run will
+replace them. Figures without a run follow from the flow scripts and the
+kit's LEF.
+
+Die and core
+~~~~~~~~~~~~
+
+The floorplan stage (``flow/floorplan.tcl``) sizes the die from the
+synthesized netlist. It counts each flip-flop at the size of its scan twin
+(SDFHx1, 1.35 x 0.27 um, in place of DFFHQNx1, 1.08 x 0.27 um), because the
+flops are swapped for scan flops after the floorplan. For the netlist of
+75,655 cells (signoff-20's count) the stage reports 12,368.4 um2 of
+standard cells, and the synthesis statistics summed with the LEF sizes give
+the same. The run records do not keep this figure. The eight register files
+add 8 x 8.36 x 33.6 = 2,247.2 um2. With 54% starting utilization, a 1.6:1
+outline and a 2.16 um margin::
+
+    core target   (12,368.4 + 2,247.2) / 0.54                     = 27,065.9 um2
+    die height    0.24 x floor((sqrt(27,065.9 / 1.6) + 2 x 2.16) / 0.24)
+                  = 0.24 x floor(134.38 / 0.24)                   = 134.16 um
+    die width     1.6 x 134.16                                    = 214.656 um
+    core width    0.054 x floor((214.656 - 2 x 2.16) / 0.054)     = 210.33 um (3,895 sites)
+    core top      2.16 x floor((134.16 - 2.16) / 2.16)            = 131.76 um
+    rows          round(27,065.9 / 210.33 / 0.27) = round(476.6)  = 477
+    core height   477 x 0.27                                      = 128.79 um
+    core bottom   131.76 - 128.79                                 = 2.97 um
+
+The die height is kept on a 0.24 um grid and the core width on whole sites.
+The core top lies on a 2.16 um grid, which is 8 rows and 45 M4 tracks, so
+that the register files placed flush with it keep their pins on track. The
+core bottom moves by whole rows to meet the utilization. The die would grow
+in 0.24 um steps only if fewer than 2.16 um were left under the core, and
+2.97 um are left, so the first height stands.
+
+====================  ==============================  ===========================
+Item                  Derived                         Recorded
+====================  ==============================  ===========================
+Die                   214.656 x 134.160 um            28,798.2 um2 (signoff-20)
+Core                  210.330 x 128.790 um            27,088.4 um2 (signoff-20)
+Core margins          2.16 um west, 2.17 um east,     not recorded
+                      2.97 um south, 2.40 um north
+Start utilization     14,615.6 / 27,088.4 = 54.0%     54.0% (signoff-9, signoff-10)
+Final utilization                                     63.1% with taps and register
+                                                      files, 14,752.0 um2 of cells
+                                                      (signoff-20)
+====================  ==============================  ===========================
+
+The specification's outline goal is a die of at most 28,800 um2, which the
+die meets by 1.8 um2. The margin in cell area is thinner than that. With
+*A* the area of the cells and register files, the die height takes its next
+step once::
+
+    sqrt(A / 0.54 / 1.6) + 4.32 >= 134.40
+    A >= 1.6 x 130.08^2 x 0.54 = 14,619.6 um2
+
+That is 4.0 um2 above the present 14,615.6 um2, or about eleven scan
+flip-flops of 0.3645 um2. The next die, 215.04 x 134.40 um (28,901.4 um2),
+breaks the goal. If you change ``N_PROFILES``, the cell list or the
+synthesis settings, compare the die in the floorplan report with the goal
+before you run the later stages.
+
+Register file row
+~~~~~~~~~~~~~~~~~
+
+The four pairs are centred on the odd eighths of the core width, each
+centre rounded to 0.432 um (8 sites and 9 M5 tracks):
+
+    centre(i) = 2.16 + (2i + 1) x 210.33 / 8,   i = 0 to 3
+
+The enqueue copy stands 12 um west of the centre and the dequeue copy 12 um
+east of it, so a pair is 8.36 + 24 + 8.36 = 40.72 um wide. Every copy stands
+at y = 131.76 - 33.6 = 98.16 um.
+
+=========  ===========  ===================  ===================
+Space      Centre (um)  Enqueue copy x (um)  Dequeue copy x (um)
+=========  ===========  ===================  ===================
+ingress    28.512       8.152 (E0)           40.512 (D0)
+ingress    81.216       60.856 (E1)          93.216 (D1)
+egress     133.488      113.128 (E0)         145.488 (D0)
+egress     186.192      165.832 (E1)         198.192 (D1)
+=========  ===========  ===================  ===================
+
+The gaps between neighbouring pairs are 11.98, 11.55 and 11.98 um, the
+middle one narrowed by the rounding of the centres. The row ends 5.99 um
+from the west core edge and 5.94 um from the east one. Every copy has a
+2 um halo, which leaves about 20 um of rows in each channel and about 4 um
+at each end. The band with its halo is 35.6 um tall (132 rows), so
+removing the rows of the three gaps takes 3 x 132 = 396 rows with their 792
+end caps (place-10). The soft blockage in each channel mouth is 20 x 6 um
+(y 92.16 to 98.16 um). Below the band, 93.15 um of the core (345 rows, y
+2.97 to 96.12 um) has rows across its whole width. Taps stand every 25 um.
+The register files take 8.3% of the core area.
+
+Pins
+~~~~
+
+Each edge's pins are spread evenly along the core span of that edge. Pin
+*k* sits at the middle of its slot, start + (*k* + 0.5) x pitch, and
+consecutive pins alternate between the edge's two layers, so pins on one
+layer are two pitches apart. Pins are 0.6 um deep, 0.024 um wide on M4 and
+M5 and 0.032 um wide on M6 and M7.
+
+=====  ====  =========================  ==========  ==========  =================
+Edge   Pins  Span (um)                  Pitch (um)  Layers      Same-layer pitch
+=====  ====  =========================  ==========  ==========  =================
+South  407   x 2.16 to 212.49 (210.33)  0.517       M5, M7      1.034 um
+West   117   y 2.97 to 131.76 (128.79)  1.101       M4, M6      2.202 um
+North  2     x 106.325 and 108.325      2.0         M7, M5
+East   0
+=====  ====  =========================  ==========  ==========  =================
+
+The south pins follow the interface list in ``flow/south_pins.txt`` (407
+pins, checked in order in signoff-20). The west list has the register port
+in the middle and scan at both ends: 17 ``scan_in``, ``scan_en``,
+``scan_mode``, ``csr_req``, ``csr_we``, 12 ``csr_addr``, 32 ``csr_wdata``,
+``clk_csr``, ``rst_csr_n``, ``csr_ack``, 32 ``csr_rdata`` and 17
+``scan_out``. On the north edge ``clk_core`` (M7) and ``rst_core_n`` (M5)
+sit 1 um either side of the core centre.
+
+Power grid
+~~~~~~~~~~
+
+The grid must carry the block's current at the typical corner within the
+specification's static IR limit of 2.5% on each rail, 0.025 x 0.7 V =
+17.5 mV. signoff-20 read 68.14 mW at TT, of which 50.0 mW in the register
+files::
+
+    whole block       68.14 mW / 0.7 V          = 97.3 mA
+    register files    50.0 mW / 0.7 V           = 71.4 mA, 8.93 mA each
+    rest of block     18.1 mW / 0.7 V           = 25.9 mA
+    density           8.93 mA / 280.9 um2       = 31.8 uA/um2 in a register file
+                      25.9 mA / 24,841 um2      = 1.04 uA/um2 in the rows
+
+The register files draw 73% of the current from 8.3% of the core, all of
+it in the north band, so they size the grid above M4. The standard cells
+take 54 uA a row (25.9 mA over 477 rows), which the rails hand to M5 every
+5.4 um.
+
+=====  ==========  ==========  ============  ==========  =====================
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Share of the layer
+=====  ==========  ==========  ============  ==========  =====================
+M1     rails       0.018                     0.54        on every row boundary
+M2     rails       0.018                     0.54        on every row boundary
+M5     vertical    0.120       0.072         5.4         5.8% (1.08 um pitch
+                                                         over register files)
+M6     horizontal  0.288       0.096         5.4         12.4%
+M7     vertical    0.544       0.544         21.6        7.6%
+M8     horizontal  1.6         1.6           10.8        44%, no signals
+M9     vertical    1.6         1.6           10.8        44%, supply pins
+=====  ==========  ==========  ============  ==========  =====================
+
+The pitch is that of one VDD and VSS pair, and the share is the pair's
+width (two straps and their spacing) over the pitch. The widths of M5, M6
+and M7 are entries of the kit's width tables, and 0.544 um is M7's widest.
+Across the core this gives, for each net, 24 straps on M6, 10 on M7, 12 on
+M8 and 19 on M9. The current per strap, VDD and VSS alike:
+
+=======================  ==================  ===========  ====================
+Strap                    Estimate            Current      M8 and M9 at 21.6 um
+=======================  ==================  ===========  ====================
+M6 over a register file  8.93 mA / (33.6 /   1.5 mA       1.5 mA
+                         5.4 = 6.2)
+M7                       97.3 mA / 10        9.7 mA       9.7 mA
+M8 over a register file  8.93 mA / (33.6 /   2.9 mA       5.7 mA (1.6 straps)
+                         10.8 = 3.1)
+M9 pin                   97.3 mA / 19        5.1 mA       9.7 mA (10 pins)
+=======================  ==================  ===========  ====================
+
+Each M7 strap thus carries about one register file's current, but the
+straps do not line up with the copies. Four copies (ingress D0 and E1,
+egress D0 and E1) have no VDD strap of M7 over them and lie 2.7 to 5.7 um
+from the nearest one, which their current reaches along M6. signoff-13
+found its worst VDD drop at egress E1, one of these. M7 is also the top
+signal layer, so it stays at 21.6 um, where the grid takes 7.6% of it
+against 15% at half the pitch. M8 and M9 carry no signals, so they run at
+10.8 um (21.6 um up to signoff-20), and their 1.6 um width stays under
+M8's maximum of 2 um.
+
+A PDNSim trial with the register files alone at 6.25 mW each, and with M8
+and M9 given M7's resistance because the platform gives them none, read
+these worst VDD drops:
+
+===========================================  ==========
+Grid                                         VDD drop
+===========================================  ==========
+M8 and M9 at 21.6 um                         5.48%
+M8 and M9 at 10.8 um (the grid above)        4.05%
+M7 at 10.8 um (half its pitch)               1.72%
+===========================================  ==========
+
+The trial's settings differ from sign-off's (5.48% where signoff-20 read
+2.38% on the same grid with the whole design), so only the ratio between
+its figures carries over. On the 21.6 um grid signoff-20 read 2.38% on
+VDD (16.7 mV, 0.8 mV under the limit) and 2.16% on VSS. The 10.8 um grid
+has not been through sign-off.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk_core`` is built with LVT buffers: a BUFx16f root and
+BUFx4, BUFx8 and BUFx12f in the tree, with sink clustering and balanced
+levels. Clock wires are estimated on M5 at 28 ohm/um, the value fitted to
+extraction, against the platform's 51. The register files are taken off the
+tree, and each gets a BUFx12f of its own beside its clock pins, fed from
+the parent of the nearest ungated leaf, because its two clock pins load
+about as much as a hundred flops. The tree serves 15,790 registers on
+``clk_core`` and 83 on ``clk_csr`` (cts-2 to cts-7).
+
+Every drop counter entry has its own clock gate, 256 in all, and each gate
+drives 33 flops (32 count bits and the read-as-zero flag). Because the
+counters are placed bit-sliced, those flops spread over a median of
+80.2 x 47.3 um and at most 110.9 x 68.0 um, and each gate gets a two-level
+tree of its own. In cts-7, 1,394 of the 3,635 clock buffers (997 um2, 6.8%
+of the cell area) stood under these gates, and the builder stopped its
+leaves at 15 sinks (CTS-0032).
+
+=============================  =========================================  ============================
+Figure                         Value                                      Run
+=============================  =========================================  ============================
+Clock slew limit               60 ps at TT on every register clock pin    specification
+Split, tree and global route   leaf nets with a pin over 50 ps, SS        cts-7: 108 nets, route-14's
+                               estimate, leaf buffer cloned               global stage: 16 more
+Split in the ECO               leaf nets with a pin over 57 ps at TT,     eco-20: 10 nets, 25 BUFx4f
+                               pins beyond 20 um on new buffers           LVT buffers
+Worst clock slew               53.6 ps at TT (6.4 ps margin), 0 of        signoff-20
+                               15,873 pins over
+Worst clock slew by corner     59.4 ps SS, 53.6 ps TT, 51.4 ps FF         eco-20's extraction
+Insertion delay, SS            297.3 to 368.4 ps, mean 338.6 ps           cts-7, placement estimate
+Insertion delay, TT            210.2 to 285.8 ps                          eco-20's extraction
+Port register bound            5% of 1142.8 ps = 57.1 ps from the mean    specification
+Port registers from the mean   34.7 ps at SS (22.4 ps margin)             signoff-20
+Register file clock pins       +15.5 to +32.6 ps from the mean at TT      eco-20's extraction
+=============================  =========================================  ============================
+
+The 50 ps split limit of the tree and global route stages applies to
+placement estimates at SS, where slew reads higher than at TT (59.4 against
+53.6 ps on eco-20's extraction). The ECO applies 57 ps to extracted values
+at TT, 3 ps under the limit. The insertion delay of the signed-off database
+at SS, and its mean at TT, are not recorded. Because every port budget
+counts from the mean arrival, a port register whose clock comes late by
+*d* loses *d* on its output path and gains it on its input path, which is
+why the port registers are bounded. The earlier target of 30 ps is
+exceeded (34.7 ps), and the bound of 57.1 ps is met.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets are external delays counted from the mean clock arrival,
+so the block keeps the period less the budget and the setup uncertainty
+(35 ps on ``clk_core``, 150 ps on ``clk_csr``). The 5% derates on cells
+and nets (10% on the register files) then come out of that. Scan ports get
+40% of the period each way. The resets and the crossings between the
+clocks are bounded to one core period without clock latency. Inside is
+what is left for the path within the block, clock-to-output or setup time
+included.
+
+=====================  =============  ===========  =======================  ==============
+Path                   Clock          Period (ps)  External budget (ps)     Inside (ps)
+=====================  =============  ===========  =======================  ==============
+Descriptor inputs      ``clk_core``   1142.8       460                      647.8
+Decisions              ``clk_core``   1142.8       510                      597.8
+Notifications          ``clk_core``   1142.8       570                      537.8
+Pause vector           ``clk_core``   1142.8       620                      487.8
+Register to register   ``clk_core``   1142.8       none                     1107.8
+Register port          ``clk_csr``    5000         2500 in and out          2350
+Scan, ``func``         both           1142.8/5000  457.1 and 2000 (40%)     650.7, 2850
+Scan, ``shift``        both           10000        4000 (40%)               5965 and 5850
+Resets, crossings      both           1142.8       maximum delay            1142.8
+=====================  =============  ===========  =======================  ==============
+
+The records give the worst slack of each check and corner, not of each
+path. signoff-20 read:
+
+========================  =========  =========  =========
+Check                     SS         TT         FF
+========================  =========  =========  =========
+Setup, ``func``           +21.7 ps   +294.1 ps  +407.6 ps
+Setup, ``shift``          +704.6 ps  +825.0 ps  +888.4 ps
+Hold, both modes          +11.8 ps   +9.8 ps    +2.0 ps
+========================  =========  =========  =========
+
+signoff-20 does not name its worst setup path. signoff-16, on route-14
+with eco-14's flavour swaps only, read the same +21.7 ps at SS from
+``u_egr_front.enq_index2[3]`` to ``u_egr_adm.port_room``, an egress port
+check. The worst hold endpoint at FF is a scan hop into a split clock leaf,
+``u_stats.g_space[1].g_entry[39].value[30]`` to
+``u_stats.g_space[1].g_entry[37].value[30]``/SI. Hold at FF has the least
+margin of the design.
+
+Cell count
+~~~~~~~~~~
+
+The plan counted about 48,000 instances in the synthesized netlist at
+``N_PROFILES`` = 8. The block is larger, and its size is corrected to about
+75,700 synthesized cells: 75,655 at ``N_PROFILES`` = 4 (signoff-20), the
+smallest of the accepted settings (4 to 16) and the nearest to the plan,
+58% above it. After the clock tree, repair and the ECO, signoff-20's netlist
+has 91,193 cells (91,201 instances with the register files). The
+specification's ceiling is 96,000 cells, twice the planned count.
+
+The flip-flops alone are a third of the planned count. There are 15,873 at
+``N_PROFILES`` = 4 (scan flops reordered in cts-5, register clock pins in
+signoff-20) and 16,585 at ``N_PROFILES`` = 8 (place-5). 8,192 of them are
+drop counter bits.
+
+Most of the rest is the read selection behind those registers, which costs
+more cells with the approved list. The kit has no multiplexer cell, and the
+approved list removes every master below x1 (``scripts/make_cell_list.py``),
+which leaves only AOI21, AOI22, AOI211, AOI221, OAI21 and OAI22 among the
+inverting complex gates. A 2:1 multiplexer therefore maps to two or three
+cells. Wide selections are written as AND-OR of one-hot decodes to limit
+this. In a trial mapping of one 128:1 selection of 32 bits, a binary index
+took 6,172 cells and a decoded one-hot select 2,738. The selection rewrites
+took the first full RTL from 103,648 cells (place-1) to 76,156 (place-4),
+both at ``N_PROFILES`` = 8. Splitting the drop counters into 16 groups to close
+setup then took the count from 74,002 (place-6) to 75,663 (place-7), both
+at ``N_PROFILES`` = 4. No function was cut to reach the figure.
