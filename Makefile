@@ -2,8 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/flow
-# Every stage runs at 8 threads, pinned: a stage repeats exactly only at a fixed thread count, so a THREADS given on
-# the command line is overridden
+# Pin the thread count: a stage repeats exactly only at a fixed count, so a THREADS given on the command line is
+# overridden. The detailed routes (flow/route_detail.tcl, flow/eco.tcl, flow/eco_route.tcl) set 12 in their scripts.
 override THREADS := 8
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -227,3 +227,57 @@ clone, on place-10 (``place.rst``). It split 108 leaf nets for slew
 
 The worst clock slew at SS fell from 77.9 ps (cts-6) to 62.4 ps, and the
 port registers lie within 15.1 ps of the mean at SS.
+
+Clock gate copies before the tree (cts-11 to cts-13, trials)
+-------------------------------------------------------------
+
+Each of the 256 drop-counter entry gates drives 33 flops that the placer
+spreads bit-sliced over about 80 x 47 um, and the tree builder hangs a
+two-level tree of its own under each of them. Those leaves are the slow
+clock pins that eco-20 splits on the routed database. The trials copy each
+clock gate before the tree, once per group of its flops: the flops are
+bisected at the median of the longer side until every group fits a square
+of the limit, and every group but the one nearest the gate gets a copy of
+the gate at its centre, on the gate's clock, enable and test-enable nets.
+The copies are legalized, and the stage then runs as committed (tree,
+register file buffers, split, chain order, then the repair session).
+
+All three ran on the placement of signoff-21's clean checkout (place-13,
+0f74e37) at 4 threads, beside it. cts-10 is that run's own tree stage.
+Clock slew at TT is the placement estimate at the typical corner (the
+routed leaves read about 1.4 times more: 60.7 ps here, 83.0 ps after
+route-14's detailed route on the same flow). Overflow and markers are
+``scripts/route_trial.tcl`` on the tree's repaired database::
+
+    Figure                    cts-10     cts-11 (20 um)  cts-12 (30 um)  cts-13 (60 um)
+    gates copied              none       303             269             252
+    copies                    none       3,122           1,787           296
+    clock gates in all        688        3,810           2,475           984
+    clock buffers             3,633      n/a             8,865           4,072
+    clock buffer area (um2)   1,003.1    n/a             2,649.4         1,169.1
+    share of cell area        6.9%       n/a             15.6%           7.9%
+    widest leaf (um, HPWL)    87.9       n/a             not measured    95.1
+    worst clock slew, TT      60.7 ps    n/a             37.2 ps         54.7 ps
+    pins over 60 ps, TT       1          n/a             0               0
+    setup at SS after repair  -10.6 ps   n/a             -112.1 ps       -12.2 ps
+    hold at FF after repair   +0.4 ps    n/a             +2.0 ps         +2.6 ps
+    trial route overflow      408        n/a             2,653           433
+    trial route markers       125        n/a             1,651           371
+
+cts-11 stopped in the tree stage's legalization (DPL-0036) after the
+builder had placed its buffers under 3,810 gates. cts-12 brought every leaf
+under 40 ps, but the builder still gave each of the 1,787 copies a buffer
+level of its own (5,232 more clock buffers), the enable nets of the copies
+reach over the counters (setup -112.1 ps after repair, TNS -39.4 ns), and
+the trial route read 1,651 markers, 381 of them in one 20 um bin of the
+egress counters. cts-13's 296 copies left the builder's leaves as wide as
+before (95.1 um), so the slew estimate fell by 6 ps only, and the trial
+route read 371 markers against 125.
+
+None of the three is adopted, so the ECO's leaf splits stay. The spread
+itself comes from the placement, which puts the counters bit-sliced, so
+that a leaf of 15 flops of one entry spans its whole bit range. Grouping
+each entry's flops in placement (a cluster or region for each entry), or a
+gate for each byte of an entry in the RTL, would act at that cause; neither
+was tried. The clone script ran from a file outside the repository and is
+not part of the flow.
