@@ -251,3 +251,81 @@ Layout review
      - ``scripts/route_trial.tcl`` on the tree databases of place-10 and
        place-11, the tree builder's log of cts-7, the router's reports of
        route-13 and route-14, and signoff-16
+
+Review of the as-built layout
+-----------------------------
+
+These findings concern the layout of signoff-20 and the flow that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - signoff-20's SIGNOFF PASS stands on a build assembled across several
+       commits (placement, tree and global route at beacb2e, detailed route
+       at e4cbc36, the ECO at 33f84ce, views and checks at b4270e8), with
+       ``signoff run`` at 12 threads where the Makefile pinned 8. The two
+       runs from a clean checkout before it (signoff-12, signoff-13) did not
+       pass.
+     - serious
+     - Every stage's thread count is set in its script and the Makefile's
+       is overridden, so a command line cannot change it. ``make signoff``
+       runs synthesis to GDS, the ECO, the views, the own checks and
+       ``signoff run`` in one invocation from a fresh clone with an empty
+       build folder.
+     - signoff-21, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 0f74e37 with an empty build folder (``runs/signoff.rst``)
+   * - A2
+     - The ECO put delay buffers only on hold endpoints below +2.0 ps, while
+       the flow's extraction and sign-off differ by up to 2.6 ps on scan
+       hops (route-11). signoff-20's worst hold at FF, +2.0 ps on the scan
+       hop ``u_stats.g_space[1].g_entry[39].value[30]`` to
+       ``g_entry[37].value[30]``/SI, sat on that threshold.
+     - serious
+     - The ECO selects every endpoint below +5 ps and lifts it to +10 ps.
+     - eco-21 (``runs/route.rst``) and signoff-21
+   * - A3
+     - Each of the 256 drop-counter entry gates drives 33 flops spread over
+       about 80 x 47 um, because the counters are placed bit-sliced. The
+       tree builds wide leaves under them (83 ps at TT after route-14), and
+       only the ECO's leaf splits on the routed database bring clock slew
+       under 60 ps, at the cost of two extra detailed routes.
+     - serious
+     - Open. Three trials copied each gate before the tree, once per group
+       of its flops within 20, 30 and 60 um (cts-11 to cts-13). The first
+       did not legalize, the second met slew but added 5,232 clock buffers,
+       lost 101 ps of setup and routed with 1,651 trial markers, and the
+       third left the leaves as wide as before. The ECO's splits stay.
+       Grouping each entry's flops in placement, or a gate per byte in the
+       RTL, are not tried.
+     - ``runs/cts.rst`` (cts-10 to cts-13); eco-21 and signoff-21 for the slew that the ECO's splits give
+   * - A4
+     - The hand-off set lacked the ``shift`` timing views, the resolved
+       constraints and the cell list, and nothing checked it.
+     - serious
+     - ``make views`` writes GDS, LEF, Liberty for both modes at three
+       corners, netlist, SPEF, one resolved SDC per mode and the cell list,
+       and ``scripts/check_handoff.py`` fails on a missing, empty or
+       malformed item, in ``make views`` and in ``make signoff``.
+     - ``scripts/test_check_handoff.sh`` (in CI, incomplete sets fail) and the views stage and own checks of signoff-21
+   * - A5
+     - Static IR drop read 2.38% on VDD against 2.5%, worst at ``egr e1``,
+       on a grid whose straps are the platform's stock widths and pitches.
+     - minor
+     - M8 and M9, which carry only the supply, run at half the pitch
+       (10.8 um). The grid is derived from the current map in the
+       specification (Sizes and margins).
+     - PDNSim trials in ``runs/route.rst`` and the ir check of signoff-21
+   * - A6
+     - The README showed the placement picture of place-8, and the
+       specification did not derive its sizes and margins.
+     - minor
+     - The README shows the final routed layout, and the specification
+       derives the die, the register file row, the pins, the grid, the
+       clock tree and the port budgets, and corrects the planned size.
+     - Specification, Sizes and margins; README

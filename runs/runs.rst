@@ -444,6 +444,61 @@ Cells are standard cells without taps and fill.
      - +5.0 (FF)
      - 213
      - not run
+   * - place-13
+     - 0f74e37, make signoff in a fresh clone (signoff-21)
+     - placed
+     - 75,655
+     - 83,501
+     - 13,396
+     - +7.6
+     - 0
+     - +9.1 (ideal)
+     - not read
+     - not run
+   * - cts-10
+     - place-13, tree stage of signoff-21
+     - clock tree, repaired
+     - 75,655
+     - 90,116
+     - 14,638
+     - -10.6
+     - -40.8
+     - +0.4 (FF)
+     - 408 (scripts/route_trial.tcl)
+     - not run
+   * - cts-11 to cts-13
+     - place-13 with each clock gate copied per group of its flops within 20, 30 and 60 um (trials, runs/cts.rst)
+     - clock tree, repaired
+     - 75,655
+     - not read
+     - not read
+     - n/a, -112.1, -12.2
+     - not read
+     - n/a, +2.0, +2.6 (FF)
+     - n/a, 2,653, 433
+     - not run
+   * - route-16
+     - cts-10, route stages of signoff-21
+     - detailed route, clean after iteration 14
+     - 75,655
+     - 91,145 (finish)
+     - 14,747
+     - +20.8 (finish, extracted)
+     - 0
+     - -13.6 (SS, finish, extracted)
+     - 422
+     - 0 router markers
+   * - eco-21
+     - route-16's finish, make eco in signoff-21
+     - 71 swaps; pass 1: 8 slow clock leaves split into 21 clusters under BUFx4f LVT buffers and 3 delay buffers, clean in the fourth route attempt (three DRT-1231 stops); pass 2: 21 delay buffers on 12 hold endpoints, clean
+     - 75,655
+     - 91,190
+     - 14,752
+     - +20.7 (extracted)
+     - 0
+     - +5.0 (FF, extracted)
+     - 422
+     - 0 router markers
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

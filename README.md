@@ -205,7 +205,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
-| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) up to `ECO_PASSES` (4) passes, each on the last one's routed and extracted result: clock leaf nets with a register clock pin above 57 ps at TT are split under new LVT buffers for their far pins, and the hold endpoints below 2 ps get delay buffers (those on a leaf split in the same pass wait for the next); each pass is routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access), and the first pass that finds nothing to mend ends the stage |
+| `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) up to `ECO_PASSES` (4) passes, each on the last one's routed and extracted result: clock leaf nets with a register clock pin above 57 ps at TT are split under new LVT buffers for their far pins, and the hold endpoints below 5 ps get delay buffers that lift them to 10 ps (those on a leaf split in the same pass wait for the next); each pass is routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access), and the first pass that finds nothing to mend ends the stage |
 | `make views` | hand-off set in `build/handoff/`: GDS, LEF abstract, Liberty for `func` and `shift` at SS, TT and FF (each in a session of its own, without port drivers), final netlist and SPEF, one SDC per mode written by `write_sdc`, and the cell-list script with its lists and command; `scripts/check_handoff.py` fails on a missing, empty or malformed item (`scripts/test_check_handoff.sh`, in CI, shows it fail on incomplete sets) |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
@@ -216,7 +216,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/macro_crossings.py` | routed horizontal wires crossing a register file column in a DEF, by layer and net group |
 | `scripts/route_trial.tcl` | the first pass of the route-global stage alone on any database, with the overflow markers counted by 20 um bin and in a window (errors on a missing database, a bad window or a missing report, seen) |
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
-| `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of `runs/eco20.png` |
+| `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of the layout pictures in `runs/` |
+| `scripts/check_handoff.py`, `scripts/test_check_handoff.sh` | the hand-off set check that `make views` and `make signoff` run, and its test on stand-in sets (CI) |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
 | `formal/stats_split/run.sh` | proof that the drop-counter split matches the unit before it (`--bad` runs it on an altered copy, which must fail) |
 | `.ci/run` | the CI checks |
