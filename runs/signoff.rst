@@ -1,6 +1,85 @@
 Sign-off runs
 =============
 
+signoff-21: clean checkout of 0f74e37, signed off and released
+--------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 0f74e37 with
+``build/`` a link to an empty folder: synthesis, place-13, cts-10, route-16
+(``route.rst``), the finish, eco-21 (71 flavour swaps; pass 1 split 8 slow
+clock leaves under 21 BUFx4f LVT buffers and added 3 delay buffers, clean
+in the fourth route attempt after three DRT-1231 stops; pass 2 added 21
+delay buffers, clean), the hand-off set, every own check and ``signoff
+run`` whole, in one invocation. It took 6 h 02 min (``/usr/bin/time``:
+6:01:51, largest process 39.1 GB, the ECO's detailed route). Stages, all
+at one commit: synthesis to scan 4 min, placement 46 min, tree and repair
+about 20 min, global route about 40 min, detailed route about 1 h 20 min
+(iterations 0 and 1 beside a CI run), finish 3 min, ECO 2 h 05 min, views
+8 min, own checks and ``signoff run`` 32 min. The own checks all passed: 0
+banned masters in 75,663, 91,198 and the database's 379,051 instances;
+SLVT 15.3% and 13.2%; 407 south pins in order; floorplan; four-state
+60,545 checks in each of two runs; scan shift through 17 chains; hand-off
+set, 17 files. The verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/afc_engine.toml --release --out build/release_signoff``
+on the same build, started once the views were written and run beside the
+first::
+
+    SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup and hold in both modes at every corner (worst of the register and
+output checks)::
+
+    setup  func   SS +20.7 ps   TT +271.2 ps   FF +393.9 ps
+    setup  shift  SS +704.6 ps  TT +824.5 ps   FF +889.4 ps
+    hold   both   SS +12.7 ps   TT +10.3 ps    FF +4.9 ps
+
+Worst paths::
+
+    setup func SS  u_stats.g_space[0].increment[27] to u_stats.g_space[0].g_entry[26].value[22]/D
+    setup func TT  u_csr.reg_addr[9] to u_csr.read_data[27]/D
+    hold  SS       scan_in[2] to u_egr_pool.port_occupancy[96]/SI
+    hold  TT       u_stats.g_space[1].g_entry[25].value[8] to g_entry[82].value[8]/SI
+    hold  FF       csr_wdata[18] to u_csr.held_data[18]/D
+
+The FF hold endpoint is a register port input, at +4.9 ps on sign-off's
+extraction, where the ECO's own read +5.0 ps and so gave it no delay
+buffer. Clock slew 56.0 ps at TT (limit 60), at
+u_stats.g_space[1].g_entry[8].value[15], 0 of 15,873 pins over. Port
+registers 34.6 ps from the mean at SS on clk_core (limit 57.1), 25.1 ps at
+TT, 20.1 ps at FF. Routing 0 violations, 0 shorts, 0 opens; LVS 0 shorts,
+0 opens; DRC 0 judged markers (258 rules on 62 of 308 windows; 54,887
+markers in 17 stock-broken rules not judged). IR drop 1.73% on VDD
+(12.1 mV) and 1.50% on VSS (10.5 mV), both at ``egr e1``, on the grid with
+M8 and M9 at 10.8 um (signoff-20: 2.38% and 2.16% at 21.6 um). Power
+68.14 mW at TT on the bench workload. 91,190 cells, 14,751.6 um2, 63.1%;
+die 28,798.2 um2; wire 1.067 m. The figures are in ``signoff.csv``; the
+layout picture is ``runs/signoff21.png`` (``scripts/layout_picture.tcl``,
+reduced to 800 pixels with ImageMagick's ``convert``).
+
+Hand-off set of the run (``build/handoff``)::
+
+    afc_engine.gds                    188,733,388 bytes
+    afc_engine.lef                         80,746 bytes
+    afc_engine.spef                   245,029,479 bytes
+    afc_engine.v                       12,558,263 bytes
+    afc_engine_func.sdc                   235,096 bytes
+    afc_engine_func_fast.lib              438,880 bytes
+    afc_engine_func_slow.lib              440,269 bytes
+    afc_engine_func_typical.lib           439,404 bytes
+    afc_engine_shift.sdc                  227,185 bytes
+    afc_engine_shift_fast.lib             423,991 bytes
+    afc_engine_shift_slow.lib             425,320 bytes
+    afc_engine_shift_typical.lib          424,494 bytes
+    approved.txt                            8,703 bytes
+    cell_list_command.txt                      76 bytes
+    dont_use.txt                            4,929 bytes
+    make_cell_list.py                       6,943 bytes
+    removed.tsv                             9,635 bytes
+
+
 signoff-20: route-14 with eco-20 (clock leaves split), signed off
 -----------------------------------------------------------------
 
