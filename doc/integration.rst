@@ -13,13 +13,12 @@ handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
 function, ports and registers are described in the specification and the
 interface guide.
 
-Every figure below comes from signoff-20 unless its row names another run.
-signoff-20 reads SIGNOFF PASS, but on a build assembled across several
-commits, and no run from a clean checkout has passed yet, so the block is
-not signed off. That run also predates the current power grid (M8 and M9
-at 10.8 um instead of 21.6 um) and the current views stage, which writes the
-hand-off set described here. The set that you receive therefore comes from
-a later build of the same RTL and floorplan.
+The block is signed off. signoff-21, ``make signoff`` in a fresh clone of
+0f74e37 with an empty build folder, reads SIGNOFF PASS, and the same
+build passes ``signoff run --release``. The hand-off set described here
+comes from that run. Figures that name signoff-20 come from the build
+before it, on the older grid (M8 and M9 at 21.6 um); the Results table
+gives signoff-21's.
 
 Hand-off set
 ------------
@@ -161,11 +160,10 @@ well above the 1.4 mW of the IR setting.
 Run                        M8 and M9 pitch  VDD              VSS
 =========================  ===============  ===============  ===============
 signoff-20                 21.6 um          2.38% (16.7 mV)  2.16%
-First sign-off on the      10.8 um          to be filled in  to be filled in
-current grid
+signoff-21                 10.8 um          1.73% (12.1 mV)  1.50% (10.5 mV)
 =========================  ===============  ===============  ===============
 
-In signoff-13 the worst VDD drop lay at the register file ``egr e1``.
+In signoff-13 and signoff-21 the worst drop lay at the register file ``egr e1``.
 The drop of the top's own grid, from its supply to the block's M9 pins, adds
 to the block's figure, so budget it on top of the block's.
 
@@ -374,15 +372,16 @@ Results
 ============================  =====================================  ==========
 Figure                        Value                                  Run
 ============================  =====================================  ==========
-Setup at SS, func             +21.7 ps (TT +294.1, FF +407.6)        signoff-20
-Setup at SS, shift            +704.6 ps                              signoff-20
-Hold, both modes              +11.8 ps SS, +9.8 ps TT, +2.0 ps FF    signoff-20
-Clock slew at TT              53.6 ps, 0 of 15,873 clock pins over   signoff-20
-Static IR drop                2.38% VDD (16.7 mV), 2.16% VSS         signoff-20
-Power at TT                   68.14 mW                               signoff-20
-Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-20
-Cells                         91,193 final, 75,655 synthesized       signoff-20
-Four-state reset              pass, 60,545 checks in each of two     signoff-20
+Setup at SS, func             +20.7 ps (TT +271.2, FF +393.9)        signoff-21
+Setup at SS, shift            +704.6 ps                              signoff-21
+Hold, both modes              +12.7 ps SS, +10.3 ps TT, +4.9 ps FF   signoff-21
+Clock slew at TT              56.0 ps, 0 of 15,873 clock pins over   signoff-21
+Port registers at SS          34.6 ps from the mean (limit 57.1)     signoff-21
+Static IR drop                1.73% VDD (12.1 mV), 1.50% VSS         signoff-21
+Power at TT                   68.14 mW                               signoff-21
+Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-21
+Cells                         91,190 final, 75,655 synthesized       signoff-21
+Four-state reset              pass, 60,545 checks in each of two     signoff-21
                               runs
 ============================  =====================================  ==========
 
@@ -391,19 +390,13 @@ Open items
 
 The following open items of the block bear on the top.
 
-* The block is not signed off. signoff-20 passed on a build made across
-  several commits, and no run from a clean checkout has passed yet.
-* The IR drop of the current grid (M8 and M9 at 10.8 um) is not yet
-  measured.
-* Hold at FF is +2.0 ps (signoff-20), the thinnest margin of the block, on
-  a scan hop into a split clock leaf
-  (``u_stats.g_space[1].g_entry[39].value[30]`` to
-  ``g_entry[37].value[30]``/SI). Any later edit near the drop counters needs
-  the ECO's hold pass again.
-* The port registers lie 34.7 ps from the mean clock arrival at SS
-  (signoff-20), within the specification's 57 ps but over the 30 ps of the
+* Hold at FF is +4.9 ps (signoff-21), the thinnest margin of the block, on
+  the register port input ``csr_wdata[18]`` to ``u_csr.held_data[18]``.
+  Any later edit near the drop counters needs the ECO's hold pass again.
+* The port registers lie 34.6 ps from the mean clock arrival at SS
+  (signoff-21), within the specification's 57 ps but over the 30 ps of the
   plan.
-* The global route still overflows (422 after its first pass, route-14),
+* The global route still overflows (422 after its first pass, route-16),
   although the detailed route ends clean. Sign-off does not judge it as a
   failure.
 * The block holds about 58% more cells than the planned 48,000, mostly
@@ -412,5 +405,4 @@ The following open items of the block bear on the top.
   drops. Saturation is proved on the statistics unit alone, which leaves
   out the read path beyond the unit and the sources of the drops.
 * A rebuild takes hours. ``make signoff`` from a clean checkout took
-  3 h 40 min (signoff-13), and no clean-checkout run of the current flow
-  has been timed.
+  6 h 02 min (signoff-21), 2 h 05 min of it in the ECO.
