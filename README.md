@@ -124,9 +124,10 @@ weaknesses of the flow and the tests, listed here.
   and the router's pin access finds access points for every pin, so the
   cause is not the ECO's cells; it was not found (`runs/route.rst`). A
   fifth stop would end the stage.
-- Hold at FF has +5.0 ps after the ECO on its own extraction (eco-21),
-  exactly the ECO's selection slack, so those endpoints got no delay
-  buffer.
+- Hold at FF has +4.9 ps in sign-off (signoff-21), on the register port
+  input `csr_wdata[18]` to `u_csr.held_data[18]`. The ECO's own extraction
+  read +5.0 ps there, exactly its selection slack, so that endpoint got no
+  delay buffer; the two extractions still differ by about 0.1 ps.
 - CI runs over its aim of 20 minutes: `.ci/run` passed in 30 min 14 s on a
   clean clone of 7cb9a40 with an empty HOME, beside signoff-21's detailed
   route of 12 threads. Its global placement alone took 20.6 minutes, most
