@@ -208,7 +208,8 @@ endef
 
 # Hand-off set, from the final database of the same run: GDS (the register files as empty cells), LEF abstract,
 # Liberty for each mode at each corner (each in a session of its own), final netlist and SPEF, one resolved SDC per
-# mode, and the cell-list script with the lists it built and the command that built them
+# mode, the scan chain order (chain, position, flop, whether the flop inverts), and the cell-list script with the lists
+# it built and the command that built them
 HANDOFF = build/handoff
 $(VIEWS_STAMP): | $(ECO_STAMP)
 	rm -rf $(HANDOFF)
@@ -221,6 +222,7 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 	    $(call logged,$(BUILD)/logs/8_views_$${mode}_sdc.log,BUILD_DIR=$(BUILD) MODE=$$mode $(OPENROAD) flow/views_sdc.tcl); \
 	done
 	cp $(FINAL)/afc_engine.gds $(FINAL)/afc_engine.v $(FINAL)/afc_engine.spef $(HANDOFF)/
+	cp $(BUILD)/reports/scan_chains_cts.txt $(HANDOFF)/afc_engine_scan_chains.txt
 	cp scripts/make_cell_list.py build/celllist/approved.txt build/celllist/dont_use.txt build/celllist/removed.tsv \
 	    $(HANDOFF)/
 	echo "python3 make_cell_list.py --platform $(PLATFORM_DIR) --out ." > $(HANDOFF)/cell_list_command.txt

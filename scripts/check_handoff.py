@@ -18,6 +18,7 @@ def expected():
         "afc_engine.lef": re.compile(r"^MACRO afc_engine\b", re.MULTILINE),
         "afc_engine.v": re.compile(r"^module afc_engine\b", re.MULTILINE),
         "afc_engine.spef": re.compile(r"^\*SPEF\b", re.MULTILINE),
+        "afc_engine_scan_chains.txt": re.compile(r"^# chain position flop inverting$", re.MULTILINE),
     }
     for mode in MODES:
         for corner in CORNERS:

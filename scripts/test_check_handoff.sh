@@ -1,6 +1,6 @@
 #!/bin/sh
 # Test of the hand-off check: a complete set of small stand-in files passes, and a set without one item, with an empty
-# item, or with an SDC that sources a file fails
+# item, with an SDC that sources a file, with a GDS that is no stream, or with a chain order without its header fails
 set -eu
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -11,6 +11,7 @@ make_set() {
     echo 'MACRO afc_engine' > "$1/afc_engine.lef"
     echo 'module afc_engine (clk_core);' > "$1/afc_engine.v"
     echo '*SPEF "IEEE 1481-1998"' > "$1/afc_engine.spef"
+    printf '# chain position flop inverting\n0 0 u_csr.held_data[0] 1\n' > "$1/afc_engine_scan_chains.txt"
     for mode in func shift; do
         for corner in slow typical fast; do
             printf 'library (x) {\n  cell (afc_engine) {\n  }\n}\n' > "$1/afc_engine_${mode}_${corner}.lib"
@@ -43,4 +44,7 @@ expect fail "$work/set" "set whose func SDC sources a file"
 make_set "$work/set"
 printf 'GDS' > "$work/set/afc_engine.gds"
 expect fail "$work/set" "set whose GDS is not a stream"
+make_set "$work/set"
+echo '0 0 u_csr.held_data[0] 1' > "$work/set/afc_engine_scan_chains.txt"
+expect fail "$work/set" "set whose chain order lacks its header"
 echo "test_check_handoff: pass"
