@@ -73,10 +73,15 @@ file each time it is written, and again at sign-off.
      - The approved cell list that the block was built with, the script
        that builds it from the kit, and the command that built it. Apply
        ``dont_use.txt`` as described under Cell list at the top.
-
-The final order of the scan chains is not in the set. It is written to
-``scan_chains_cts.txt`` among the reports of the same build, and you need
-it for the tester patterns (see Scan).
+   * - Scan chain order
+     - ``afc_engine_scan_chains.txt``
+     - Tester patterns (see Scan). One line per scan flip-flop: chain,
+       position from 0 at ``scan_in``, instance name as the layout database
+       writes it (brackets escaped with a backslash), and 1 where the
+       flip-flop inverts the stream (every one does). It is the
+       order after the clock tree, which the final netlist keeps, and the
+       scan shift check at sign-off flushes the chains of the final netlist
+       in this order.
 
 Outline and pins
 ----------------
@@ -293,8 +298,8 @@ Scan
 Scan is full. The flow swaps every flip-flop for its scan twin and stitches
 17 chains, 16 on ``clk_core`` (``scan_in[0]`` to ``[15]``) and chain 16 on
 ``clk_csr``. The chains are ordered by clock leaf after the clock tree, and
-the final order is in ``scan_chains_cts.txt``. The scan shift check of
-signoff-20 flushed all 17 chains of the final netlist.
+the final order is the set's ``afc_engine_scan_chains.txt``. The scan
+shift check of signoff-21 flushed all 17 chains of the final netlist.
 
 ==========  ===========  =============  =============================
 Mode        ``scan_en``  ``scan_mode``  Clocks

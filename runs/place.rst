@@ -144,6 +144,41 @@ pin (407 in order), banned-master (0), SLVT (8.9% of placed cells) and scan
 shift (17 chains) checks, and ``signoff run --early`` (SIGNOFF PARTIAL, 5
 checks passed).
 
+CI stage without the placement modes
+------------------------------------
+
+``.ci/run`` passed in 30 min 14 s on a clean clone of 7cb9a40 beside a
+detailed route, and in 1,527 s on the CI machine, over its aim of 20
+minutes. Its global placement stage took 20.6 minutes of that. On the
+scanned database of the CI build (``2_4_scan.odb``, 75,655 movable cells),
+with 8 threads, the stage took (the first row in the CI build of 7cb9a40,
+beside a detailed route; the others alone on the machine):
+
+=========================================  ===========  =====================
+Global placement modes                     Wall time    Legalized HPWL
+=========================================  ===========  =====================
+timing- and routability-driven (the flow)  20.6 min     776,437 um
+timing-driven only                         14 min 23 s  781,473 um
+neither                                    43 s         814,070 um
+=========================================  ===========  =====================
+
+Timing-driven placement runs ``repair_design`` twice (at overflow 0.63 and
+0.20, keeping its changes), which takes most of the time; the routability
+iterations take the rest. What CI checks on this database (floorplan and
+keep-outs, pin order and layers, banned masters, SLVT share, a shift through
+every scan chain, and ``signoff run --early`` on constraints and
+placement) does not rest on either mode, so the CI stage
+(``flow/global_place_stage.tcl``) now drops both from the global placement
+call of the shared script and keeps everything else: the target density,
+both partial blockages, the scan stitch and the port buffers. The placement
+stage (``flow/place.tcl``) still places with both modes, and its input
+digest did not change.
+
+With that, ``.ci/run`` passed in 7 min 9 s on a clean clone of e3a2eec with
+an empty HOME and an empty build folder, alone on the machine: flow through
+global placement and the function sign-off beside it in 275 s, early
+sign-off 63 s, own checks 91 s.
+
 place-9: fitted wire estimates and a partial blockage
 -----------------------------------------------------
 
