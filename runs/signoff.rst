@@ -1,6 +1,33 @@
 Sign-off runs
 =============
 
+signoff-22: views and sign-off again at e3a2eec, on signoff-21's build
+-----------------------------------------------------------------------
+
+e3a2eec adds the scan chain order to the hand-off set and to its check, and
+places CI's global placement stage without the timing- and
+routability-driven modes (``place.rst``). ``make signoff
+SIGNOFF_ARGS=--record`` at e3a2eec, in the clone that made signoff-21 and
+on its build: every stage through the ECO kept its stamp, because no input
+of those stages changed, and the views stage ran again because the
+hand-off check is among its inputs. It took 26 min 39 s (largest process
+12.1 GB): views 6 minutes, then the own checks and ``signoff run``. The
+own checks all passed as in signoff-21, the hand-off set now with 18
+files. The verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/afc_engine.toml --release --out
+build/release_signoff_22`` on the same build, afterwards and alone::
+
+    SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures that ``--record`` wrote equal signoff-21's line for line
+(``signoff.csv`` unchanged), and every file that both sets hold has the
+same size as in signoff-21. The new file::
+
+    afc_engine_scan_chains.txt            900,501 bytes
+
 signoff-21: clean checkout of 0f74e37, signed off and released
 --------------------------------------------------------------
 

@@ -21,14 +21,24 @@ The specification is `doc/spec.rst`, the ports and registers are in
 signoff-21 is the run of record: `make signoff SIGNOFF_ARGS=--record` in a
 fresh clone of 0f74e37 with `build/` a link to an empty folder, synthesis
 to GDS, the ECO, the hand-off set, every own check and `signoff run`
-whole, in one invocation of 6 h 02 min (peak memory 39.1 GB in its largest process). It reads
-**SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**, and every own check of `make signoff` passes, the hand-off set check among them. The commits after 0f74e37 change documents,
-records, the pending list's wording and a Makefile comment only, none of
-them an input of any stage; a clean checkout of this README's commit was
-not run again. The figures below
-come from signoff-21 unless a row names another run.
+whole, in one invocation of 6 h 02 min (peak memory 39.1 GB in its largest
+process). It reads **SIGNOFF PASS afc_engine: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record**, and every own check of
+`make signoff` passes, the hand-off set check among them.
 
-The design is **signed off** at 0f74e37. The record is in `runs/signoff.rst`, the ECO and the route in `runs/route.rst`, and the figures in `runs/signoff.csv`.
+signoff-22 ran `make signoff SIGNOFF_ARGS=--record` again at e3a2eec on
+signoff-21's build. e3a2eec adds the scan chain order to the hand-off set
+and its check, and changes CI's own placement stage, which no later stage
+reads. Every stage through the ECO kept its stamp, since none of their
+inputs changed, and the views stage and the checks ran again (26 min 39 s).
+It reads the same verdict, with the same figures and 18 hand-off files. The
+commits after e3a2eec change documents and records only; a clean checkout
+of this README's commit was not run again. The figures below come from
+signoff-21, which signoff-22 repeats, unless a row names another run.
+
+The design is **signed off** at e3a2eec. The records are in
+`runs/signoff.rst`, the ECO and the route in `runs/route.rst`, and the
+figures in `runs/signoff.csv`.
 
 What is open is listed under Open items and in `signoff/pending`: the
 global route's overflow, which sign-off does not judge as a failure, the
@@ -65,22 +75,25 @@ buffers on every hold endpoint below 5 ps.
 | South pin order | bit for bit | matches, 407 pins | own checks of signoff-21, 0f74e37 |
 | Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of signoff-21, 0f74e37 |
 | Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-21, 0f74e37 |
-| Hand-off set | complete | 17 files in `build/handoff/`, checked | own checks of signoff-21, 0f74e37 |
+| Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-22, e3a2eec |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
 | Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.656 x 134.160 um die, 28,798.2 um2, 54.0%; floorplan check passes | signoff-21, 0f74e37 |
 | Size | about 75,700 synthesized cells (the specification's corrected figure) | 75,655 synthesized, 91,190 final, at `N_PROFILES` = 4 | signoff-21, 0f74e37 |
 
 ## Release
 
-Release 1.0 is tag `v1.0` on the commit that records signoff-21. Its
-build is signoff-21 itself, made from a fresh clone of 0f74e37; the
-commits after it change no input of any stage. On that build `signoff run
-signoff/afc_engine.toml --release --out build/release_signoff` reads
-**SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults**. The hand-off set (GDS with the register files as
-empty cells, LEF, Liberty for both modes at SS, TT and FF, netlist, SPEF,
-one SDC per mode and the cell list) is described in `doc/integration.rst`.
-The pending list names one open item, the global route's overflow.
+Release 1.1 is tag `v1.1` on the commit that records signoff-22. Its build
+is signoff-21's, made from a fresh clone of 0f74e37, with the views and
+checks of e3a2eec. On that build `signoff run signoff/afc_engine.toml
+--release --out build/release_signoff_22` reads **SIGNOFF PASS afc_engine:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The
+hand-off set (GDS with the register files as empty cells, LEF, Liberty for
+both modes at SS, TT and FF, netlist, SPEF, one SDC per mode, the scan
+chain order and the cell list) is described in `doc/integration.rst`. The
+pending list names one open item, the global route's overflow.
+
+Release 1.0 (tag `v1.0`) is signoff-21 with the same verdicts and figures.
+Its hand-off set lacks the scan chain order.
 
 ## RTL freeze
 
@@ -128,11 +141,11 @@ weaknesses of the flow and the tests, listed here.
   input `csr_wdata[18]` to `u_csr.held_data[18]`. The ECO's own extraction
   read +5.0 ps there, exactly its selection slack, so that endpoint got no
   delay buffer; the two extractions still differ by about 0.1 ps.
-- CI runs over its aim of 20 minutes: `.ci/run` passed in 30 min 14 s on a
-  clean clone of 7cb9a40 with an empty HOME, beside signoff-21's detailed
-  route of 12 threads. Its global placement alone took 20.6 minutes, most
-  of it in nine routability iterations that each revert to a snapshot; the
-  function sign-off beside it takes 4 minutes.
+- CI places without the timing- and routability-driven modes, which took
+  20.6 of its 25.5 minutes. Its globally placed database serves the
+  structural checks only and is not the placement of the flow
+  (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
+  e3a2eec with an empty HOME.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
@@ -141,9 +154,6 @@ weaknesses of the flow and the tests, listed here.
 - Ordering the chains by clock leaf about doubles the chain wire between
   flops (51.2 mm against 24.9 mm in cts-10), because many drop-counter
   leaves hold only a few flops of a chain.
-- The chain order file (`scan_chains_cts.txt`), which the tester needs for
-  the inversion of each chain, is among the build's reports but not in the
-  hand-off set.
 - The split of the drop-counter increment (ffec50e) is proved equal to the
   unit before it at the ports and in every register that can be read, from
   the first reset on (`formal/stats_split/run.sh`, four bounded induction
@@ -179,12 +189,12 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
-| `make place-global` | floorplan, pins, power grid, scan flops, then global placement with the chains stitched, legalized without repair (the CI stage) |
+| `make place-global` | floorplan, pins, power grid, scan flops, then global placement without the timing- and routability-driven modes, with the chains stitched, legalized without repair (the CI stage) |
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
 | `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
 | `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) up to `ECO_PASSES` (4) passes, each on the last one's routed and extracted result: clock leaf nets with a register clock pin above 57 ps at TT are split under new LVT buffers for their far pins, and the hold endpoints below 5 ps get delay buffers that lift them to 10 ps (those on a leaf split in the same pass wait for the next); each pass is routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access), and the first pass that finds nothing to mend ends the stage |
-| `make views` | hand-off set in `build/handoff/`: GDS, LEF abstract, Liberty for `func` and `shift` at SS, TT and FF (each in a session of its own, without port drivers), final netlist and SPEF, one SDC per mode written by `write_sdc`, and the cell-list script with its lists and command; `scripts/check_handoff.py` fails on a missing, empty or malformed item (`scripts/test_check_handoff.sh`, in CI, shows it fail on incomplete sets) |
+| `make views` | hand-off set in `build/handoff/`: GDS, LEF abstract, Liberty for `func` and `shift` at SS, TT and FF (each in a session of its own, without port drivers), final netlist and SPEF, one SDC per mode written by `write_sdc`, the scan chain order, and the cell-list script with its lists and command; `scripts/check_handoff.py` fails on a missing, empty or malformed item (`scripts/test_check_handoff.sh`, in CI, shows it fail on incomplete sets) |
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
