@@ -281,3 +281,68 @@ each entry's flops in placement (a cluster or region for each entry), or a
 gate for each byte of an entry in the RTL, would act at that cause; neither
 was tried. The clone script ran from a file outside the repository and is
 not part of the flow.
+
+Chain order against chain wire (offline, on cts-10)
+---------------------------------------------------
+
+Ordering the chains by clock leaf (cts-5 on) doubled the wire between scan
+flops, 24,861 um before and 51,212 um after in cts-10, for half the changes
+of clock net (12,544 and 6,287). ``scripts/chain_order_dump.tcl`` lists the
+flops of cts-10's chain order with their locations and clock nets, and
+``scripts/chain_order_trial.py`` orders each chain again with both ends
+kept: by nearest neighbour, with a change of clock net counted as a fixed
+length of wire, and then by 2-opt (reversing a stretch wherever that
+shortens the sum). On cts-10's database, with at least 5,594 changes
+needed (each chain's number of clock nets less one)::
+
+    Order                                   Chain wire (um)  Clock net changes
+    given order (cts-10)                    51,217           6,293
+    flow rule (same net within 20 um)       50,997           6,285
+    nearest, change = 0 um                  24,801           12,148
+    nearest and 2-opt, change = 0 um        19,810           12,126
+    nearest and 2-opt, change = 5 um        26,690           8,295
+    nearest and 2-opt, change = 10 um       34,641           7,143
+    nearest and 2-opt, change = 20 um       46,578           6,233
+    nearest and 2-opt, change = 40 um       62,193           5,640
+
+The flow's rule sits near a cost of 20 um a change, where 2-opt alone
+saves 9% of the wire. At 10 um a change the wire falls by a third for 14%
+more changes. A change costs hold buffers only where the two leaves'
+arrivals differ by more than the scan path's own delay: after cts-10's
+repair, 1,639 scan inputs sat behind 1,987 hold buffers. cts-14 (below and
+in ``route.rst``) takes 10 um a change.
+
+cts-14: the tree on place-14 (trial)
+------------------------------------
+
+cts-14 is the tree stage on place-14, which was placed with the M6 and M7
+straps at 10.8 um (``route.rst``), and with the chains ordered by nearest
+neighbour and 2-opt at 10 um a change (``flow/scan_order.py``, called by
+``scan_restitch.tcl``), on a branch of its own::
+
+    hops between clock nets: 12528 before, 7129 after
+    chain wire between flops: 24974 um before, 34459 um after
+    after repair:
+    slow     setup WNS    -6.1 ps, TNS     -38.5 ps, hold WNS    9.4 ps
+    fast     setup WNS   269.8 ps, TNS       0.0 ps, hold WNS    0.7 ps
+    standard cells: 90373, cell area: 14638.8 um2, utilization with taps and macros: 62.7%
+
+==============================  ===========  ===========
+Figure                          cts-10       cts-14
+==============================  ===========  ===========
+chain wire (um)                 51,212       34,459
+clock net changes in chains     6,287        7,129
+hold buffers (repair)           2,333        3,118
+scan inputs behind buffers      1,639        1,982
+buffers on scan inputs          1,987        2,269
+standard cells                  90,116       90,373
+cell area (um2)                 14,638       14,639
+setup at SS after repair        -10.6 ps     -6.1 ps
+hold at FF after repair         +0.4 ps      +0.7 ps
+worst clock slew (SS)           65.9 ps      62.3 ps
+==============================  ===========  ===========
+
+The scan inputs took 282 more buffers. The rest of the 785 more hold
+buffers come with the other placement of the new grid, so the two changes
+are not separated in this run.
+
