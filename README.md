@@ -117,8 +117,12 @@ weaknesses of the flow and the tests, listed here.
   trials on cts-10 (`runs/route.rst`) read 222 with M6 straps at 10.8 um
   and 177 at 21.6 um, both with a drop past the IR limit, and 253 with M6
   and M7 both at 10.8 um, whose drop is lower than the committed grid's.
-  That last grid is the next candidate and needs a whole run from the power
-  grid on.
+  A branch with that grid and a shorter chain order (route-17, from the
+  power grid on) read 207 overflow in the first pass and 269 on the
+  repaired database, against 422 and 380, with setup at -14.2 ps after
+  the global route's repair (route-16: -5.6 ps). It is not merged; its
+  detailed route, ECO and sign-off are recorded in `runs/route.rst` as
+  far as they ran.
 - The drop-counter clock leaves are mended only by the ECO on the routed
   database (eco-21: 8 leaves, 21 new clock buffers, two extra detailed
   routes, 2 h 05 min for the stage). Each of the 256 entry gates drives 33
@@ -153,7 +157,11 @@ weaknesses of the flow and the tests, listed here.
   cannot resume on it.
 - Ordering the chains by clock leaf about doubles the chain wire between
   flops (51.2 mm against 24.9 mm in cts-10), because many drop-counter
-  leaves hold only a few flops of a chain.
+  leaves hold only a few flops of a chain. An order by nearest neighbour
+  and 2-opt, with a change of clock leaf counted as 10 um, read 34.6 mm on
+  cts-10's chains for 14% more leaf changes (`runs/cts.rst`), and 34.5 mm
+  on the trial branch's tree (cts-14), which took 282 more hold buffers on
+  scan inputs. It is on that branch only.
 - The split of the drop-counter increment (ffec50e) is proved equal to the
   unit before it at the ports and in every register that can be read, from
   the first reset on (`formal/stats_split/run.sh`, four bounded induction
