@@ -38,7 +38,7 @@ GLOBAL_PLACE_STAMP := $(BUILD)/stamps/global_place-$(call digest,$(SCAN_STAMP),$
 PLACE_INPUTS = flow/common.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_STAMP := $(BUILD)/stamps/place-$(call digest,$(SCAN_STAMP),$(PLACE_INPUTS))
 
-CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/scan_restitch.tcl
+CTS_INPUTS = flow/common.tcl flow/corners.tcl flow/cts.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_order.py
 CTS_STAMP := $(BUILD)/stamps/cts-$(call digest,$(PLACE_STAMP),$(CTS_INPUTS))
 
 ROUTE_GLOBAL_INPUTS = flow/common.tcl flow/corners.tcl flow/route_split.tcl flow/route_global.tcl

@@ -91,57 +91,50 @@ proc chain_wire {items} {
     return $wire
 }
 
-# Order each chain by clock leaf
-# Flops on one leaf net see nearly the same clock arrival, so a chain that stays on a leaf needs hold buffers
-# only where it moves to the next leaf. Each step goes to the nearest flop of the same leaf within 20 um, or else
-# to the nearest flop of any leaf. The first and last items stay in place, so the ports keep their wiring.
-proc distance {from to} {
-    lassign [[lindex $from end] getLocation] x1 y1
-    lassign [[lindex $to 0] getLocation] x2 y2
-    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-
+# Order each chain by clock leaf and wire
+# Flops on one leaf net see nearly the same clock arrival, so a chain needs hold buffers mainly where it moves to
+# another leaf. flow/scan_order.py orders each chain by nearest neighbour and then by 2-opt, counting a change of leaf
+# as 10 um of wire; the flow's earlier rule (stay on the leaf within 20 um) doubled the chain wire. The first and
+# last items stay in place, so the ports keep their wiring.
+set table_path $results/4_0_scan_items.txt
+set order_path $results/4_0_scan_order.txt
+set table [open $table_path w]
 set changes_before 0
-set changes_after 0
 set wire_before 0
-set wire_after 0
-set reordered {}
+set index 0
 foreach items $chains {
     incr changes_before [leaf_changes $items]
     incr wire_before [chain_wire $items]
-    set remaining [lrange $items 1 end-1]
-    set leaves [lmap item $remaining {leaf_of $item}]
-    set current [lindex $items 0]
-    set order [list $current]
-    while {[llength $remaining]} {
-        set leaf [leaf_of $current]
-        set best_same -1
-        set best_any -1
-        set same_distance 20000
-        set any_distance 1e18
-        set position 0
-        foreach item $remaining candidate_leaf $leaves {
-            set length [distance $current $item]
-            if {$candidate_leaf eq $leaf && $length <= $same_distance} {
-                set same_distance $length
-                set best_same $position
-            }
-            if {$length < $any_distance} {
-                set any_distance $length
-                set best_any $position
-            }
-            incr position
-        }
-        set chosen [expr {$best_same >= 0 ? $best_same : $best_any}]
-        set current [lindex $remaining $chosen]
-        lappend order $current
-        set remaining [lreplace $remaining $chosen $chosen]
-        set leaves [lreplace $leaves $chosen $chosen]
+    set position 0
+    foreach item $items {
+        lassign [[lindex $item 0] getLocation] x y
+        puts $table "$index $position [expr {$x / 1000.0}] [expr {$y / 1000.0}] [[leaf_of $item] getName]"
+        incr position
     }
-    lappend order [lindex $items end]
+    incr index
+}
+close $table
+puts [exec python3 flow/scan_order.py $table_path $order_path]
+
+# Read the new order back
+set changes_after 0
+set wire_after 0
+set reordered {}
+set handle [open $order_path]
+while {[gets $handle line] >= 0} {
+    set positions [lassign $line index]
+    set items [lindex $chains $index]
+    if {[lsort -integer $positions] ne [lsort -integer [lsearch -all $items *]]} {
+        error "scan: the order of chain $index does not hold its [llength $items] items once each"
+    }
+    set order [lmap position $positions {lindex $items $position}]
     incr changes_after [leaf_changes $order]
     incr wire_after [chain_wire $order]
     lappend reordered $order
+}
+close $handle
+if {[llength $reordered] != [llength $chains]} {
+    error "scan: the order holds [llength $reordered] of [llength $chains] chains"
 }
 
 # Return the net on a flop's QN, creating one for an unread output
