@@ -17,9 +17,10 @@ The block is signed off. signoff-21, ``make signoff`` in a fresh clone of
 0f74e37 with an empty build folder, reads SIGNOFF PASS, and the same
 build passes ``signoff run --release``. signoff-22 wrote the views again
 on that build at e3a2eec, with the scan chain order added, and reads the
-same verdicts. The hand-off set described here comes from signoff-22. Figures that name signoff-20 come from the build
-before it, on the older grid (M8 and M9 at 21.6 um); the Results table
-gives signoff-21's.
+same verdicts. The hand-off set described here comes from signoff-22.
+Figures that name signoff-20 come from the build before signoff-21, on
+the older grid (M8 and M9 at 21.6 um). The Results table gives
+signoff-21's, which signoff-22 repeats.
 
 Hand-off set
 ------------
