@@ -138,7 +138,8 @@ Layer  Direction   Width     VDD to VSS spacing  Pitch
 =====  ==========  ========  ==================  =======
 M9     vertical    1.6 um    1.6 um              10.8 um
 M8     horizontal  1.6 um    1.6 um              10.8 um
-M7     vertical    0.544 um  0.544 um            21.6 um
+M7     vertical    0.544 um  0.544 um            10.8 um
+M6     horizontal  0.288 um  0.096 um            10.8 um
 =====  ==========  ========  ==================  =======
 
 The pitch is that of a VDD and VSS pair, so each net repeats every 10.8 um.

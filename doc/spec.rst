@@ -502,8 +502,8 @@ M1     rails       0.018                     0.54        on every row boundary
 M2     rails       0.018                     0.54        on every row boundary
 M5     vertical    0.120       0.072         5.4         5.8% (1.08 um pitch
                                                          over register files)
-M6     horizontal  0.288       0.096         5.4         12.4%
-M7     vertical    0.544       0.544         21.6        7.6%
+M6     horizontal  0.288       0.096         10.8        6.2%
+M7     vertical    0.544       0.544         10.8        15.1%
 M8     horizontal  1.6         1.6           10.8        44%, no signals
 M9     vertical    1.6         1.6           10.8        44%, supply pins
 =====  ==========  ==========  ============  ==========  =====================
@@ -511,29 +511,34 @@ M9     vertical    1.6         1.6           10.8        44%, supply pins
 The pitch is that of one VDD and VSS pair, and the share is the pair's
 width (two straps and their spacing) over the pitch. The widths of M5, M6
 and M7 are entries of the kit's width tables, and 0.544 um is M7's widest.
-Across the core this gives, for each net, 24 straps on M6, 10 on M7, 12 on
+Across the core this gives, for each net, 12 straps on M6, 19 on M7, 12 on
 M8 and 19 on M9. The current per strap, VDD and VSS alike:
 
-=======================  ==================  ===========  ====================
-Strap                    Estimate            Current      M8 and M9 at 21.6 um
-=======================  ==================  ===========  ====================
-M6 over a register file  8.93 mA / (33.6 /   1.5 mA       1.5 mA
-                         5.4 = 6.2)
-M7                       97.3 mA / 10        9.7 mA       9.7 mA
-M8 over a register file  8.93 mA / (33.6 /   2.9 mA       5.7 mA (1.6 straps)
+=======================  ==================  ===========  =====================
+Strap                    Estimate            Current      M6 5.4 um, M7 21.6 um
+=======================  ==================  ===========  =====================
+M6 over a register file  8.93 mA / (33.6 /   2.9 mA       1.5 mA
                          10.8 = 3.1)
-M9 pin                   97.3 mA / 19        5.1 mA       9.7 mA (10 pins)
-=======================  ==================  ===========  ====================
+M7                       97.3 mA / 19        5.1 mA       9.7 mA (10 straps)
+M8 over a register file  8.93 mA / (33.6 /   2.9 mA       2.9 mA
+                         10.8 = 3.1)
+M9 pin                   97.3 mA / 19        5.1 mA       5.1 mA
+=======================  ==================  ===========  =====================
 
-Each M7 strap thus carries about one register file's current, but the
-straps do not line up with the copies. Four copies (ingress D0 and E1,
-egress D0 and E1) have no VDD strap of M7 over them and lie 2.7 to 5.7 um
-from the nearest one, which their current reaches along M6. signoff-13
-found its worst VDD drop at egress E1, one of these. M7 is also the top
-signal layer, so it stays at 21.6 um, where the grid takes 7.6% of it
-against 15% at half the pitch. M8 and M9 carry no signals, so they run at
-10.8 um (21.6 um up to signoff-20), and their 1.6 um width stays under
-M8's maximum of 2 um.
+With M7 at 21.6 um (up to signoff-22) each M7 strap carried about one
+register file's current, and four copies (ingress D0 and E1, egress D0 and
+E1) had no VDD strap of M7 over them, so their current reached M7 along
+M6. signoff-13 found its worst VDD drop at egress E1, one of these. At
+10.8 um every copy has straps of both nets on M7 above it. M7 is the top
+signal layer, but signals use little of it (2.4% at global route in
+route-17), so the 15.1% that the grid takes costs no routing. M6 is the
+busier of the two upper horizontal layers, and at 10.8 um the grid takes
+half as much of it (6.2% against 12.4%), which halved the first global
+route pass's overflow (``runs/route.rst``, route-17). The standard cells'
+current then runs up to 5.4 um along M5 to an M6 strap, and the denser M7
+picks it up there. M8 and M9 carry no signals, so they run at 10.8 um
+(21.6 um up to signoff-20), and their 1.6 um width stays under M8's
+maximum of 2 um.
 
 A PDNSim trial with the register files alone at 6.25 mW each, and with M8
 and M9 given M7's resistance because the platform gives them none, read
@@ -546,6 +551,11 @@ M8 and M9 at 21.6 um                         5.48%
 M8 and M9 at 10.8 um (the grid above)        4.05%
 M7 at 10.8 um (half its pitch)               1.72%
 ===========================================  ==========
+
+A second PDNSim trial on place-13, with the cells at the tool's default
+activity as well, read 4.13% with M6 at 5.4 um and M7 at 21.6 um, 7.77%
+with M6 alone at 10.8 um, and 3.16% with M6 and M7 both at 10.8 um (the
+grid above).
 
 The trial's settings differ from sign-off's (5.48% where signoff-20 read
 2.38% on the same grid with the whole design), so only the ratio between
