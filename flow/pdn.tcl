@@ -14,14 +14,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Run M6 and M7 at 10.8 um: M6 is the crowded horizontal layer, and M7 carries few signals
+# With M6 at 5.4 um and M7 at 21.6 um the first global route pass overflowed by 422, mostly on M4 and M6 (route-16);
+# at 10.8 um both it read 207 (route-17). The denser M7 picks up the standard cells' current that now runs farther on
+# M5, and puts straps of both nets over every register file. PDNSim on place-13 read the worst VDD drop at 4.13% and
+# 3.16% for the two grids. M8 and M9 carry only the supply, at the same pitch, and M8 stays under its maximum width of
+# 2 um.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-# M8 and M9 carry only the supply, so they run at half the pitch of M7: each register file is fed through its M5 and
-# M6 straps to the M7 pairs above it, and the denser M8 and M9 shorten the way from there to the M9 pins. In a trial on
-# the floorplan with the register files alone at 6.25 mW each (signoff-20's 50.0 mW of macro power), PDNSim read the
-# worst VDD drop at 5.48% with a 21.6 um pitch on M8 and M9 and 4.05% with 10.8 um, with the resistance of M8 and M9 set
-# like M7's, since the platform gives them none. M7 at half its pitch read 1.72%, but M7 carries signals; M8 stays
-# under its maximum width of 2 um.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
