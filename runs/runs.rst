@@ -499,6 +499,50 @@ Cells are standard cells without taps and fill.
      - +5.0 (FF, extracted)
      - 422
      - 0 router markers
+   * - place-14
+     - 0a030cd (branch with M6 and M7 straps at 10.8 um), make route-global on signoff-21's synthesis, floorplan and pins
+     - placed
+     - 75,655
+     - 83,605
+     - 13,397
+     - +8.6
+     - 0
+     - +9.3 (ideal)
+     - not read
+     - not run
+   * - cts-14
+     - place-14, chains by nearest neighbour and 2-opt (runs/cts.rst)
+     - clock tree, repaired
+     - 75,655
+     - 90,373
+     - 14,639
+     - -6.1
+     - -38.5
+     - +0.7 (FF)
+     - 207 (first global pass)
+     - not run
+   * - route-17
+     - cts-14, route stages within make signoff at 0a030cd
+     - detailed route, clean after iteration 12
+     - 75,655
+     - 91,281 (finish)
+     - 14,729
+     - +16.4 (finish, extracted)
+     - 0
+     - -2.8 (SS, finish, extracted)
+     - 207
+     - 0 router markers
+   * - eco-22
+     - route-17's finish, make eco within make signoff at 0a030cd
+     - 70 swaps; pass 1: one slow clock leaf split into 3 clusters and 2 delay buffers, clean in the second route attempt (one DRT-1231 stop); pass 2: 4 delay buffers on 3 hold endpoints, clean
+     - 75,655
+     - 91,290
+     - 14,730
+     - +14.9 (extracted)
+     - 0
+     - +4.7 (FF, extracted)
+     - 207
+     - 0 router markers
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
