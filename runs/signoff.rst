@@ -1,6 +1,95 @@
 Sign-off runs
 =============
 
+signoff-23: M6 and M7 straps at 10.8 um, signed off
+----------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 0a030cd, the branch with the M6
+and M7 straps at 10.8 um and the chains ordered by nearest neighbour and
+2-opt, merged into main afterwards. Its build took signoff-21's synthesis,
+floorplan and pins with their stamps (the inputs of those stages are the
+same), and ``make route-global`` made place-14, cts-14 and route-17's
+global stage (``route.rst``). This invocation ran the detailed route
+(route-17, clean after iteration 12), the finish, eco-22, the views, every
+own check and ``signoff run`` whole in 3 h 05 min (``/usr/bin/time``:
+3:04:39, largest process 38.1 GB, the detailed route). Stages: detailed
+route 1 h 20 min, finish 4 min, ECO 1 h 13 min, views 6 min, own checks
+and ``signoff run`` 27 min. The own checks all passed: 0 banned masters;
+SLVT 15.3% synthesized and 12.6% final; 407 south pins in order;
+floorplan; four-state 60,545 checks in each of two runs; scan shift
+through 17 chains in the order of the hand-off set; hand-off set, 18
+files. The verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/afc_engine.toml --release --out
+build/release_signoff_23`` on the same build, afterwards and alone::
+
+    SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup and hold in both modes at every corner::
+
+    setup  func   SS +14.9 ps   TT +287.7 ps   FF +416.0 ps
+    setup  shift  SS +720.3 ps  TT +835.9 ps   FF +897.7 ps
+    hold   both   SS +13.9 ps   TT +9.3 ps     FF +4.7 ps
+
+Worst paths::
+
+    setup func SS  u_ing_pool.pool_size[8] to u_ing_adm.shared_room[15]/D
+    setup func TT  u_csr.reg_addr[9] to u_csr.read_data[24]/D
+    hold  SS       u_stats.g_space[1].g_entry[12].value[4] to g_entry[112].value[5]/SI
+    hold  TT       u_stats.g_space[1].g_entry[50].value[7] to g_entry[92].value[7]/SI
+    hold  FF       u_stats.g_space[0].g_entry[99].value[2] to g_entry[59].value[2]/SI
+
+The FF hold endpoint is a scan input between two drop-counter flops, at
++4.7 ps, which the ECO read the same and left, since its last pass stops
+when no slack is negative. Clock slew 54.8 ps at TT (limit 60), at
+u_stats.g_space[1].g_entry[119].value[11], 0 of 15,873 pins over. Port
+registers 19.0 ps from the mean at SS on clk_core (limit 57.1, plan 30),
+18.0 ps at TT and 17.9 ps at FF. Routing 0 violations, 0 shorts, 0 opens;
+LVS 0 shorts, 0 opens; DRC 0 judged markers (258 rules on 62 of 308
+windows; 59,114 markers in 16 stock-broken rules not judged). IR drop
+1.45% on VDD (10.2 mV) at the clock buffer ``clock_macro_1_split`` and
+1.43% on VSS (10.0 mV) at ``ing e0``. Power 67.94 mW at TT on the bench
+workload. 91,290 cells, 14,730.1 um2, 63.1%; die 28,798.2 um2; wire
+1.041 m (signoff-21: 1.067 m). The figures are in ``signoff.csv``; the
+layout picture is ``runs/signoff23.png``.
+
+====================================  ===============  ===============
+Figure                                signoff-21       signoff-23
+====================================  ===============  ===============
+global route overflow, first pass     422              207
+setup at SS, func                     +20.7 ps         +14.9 ps
+hold at FF                            +4.9 ps          +4.7 ps
+clock slew at TT                      56.0 ps          54.8 ps
+port registers from the mean, SS      34.6 ps          19.0 ps
+IR drop VDD / VSS                     1.73% / 1.50%    1.45% / 1.43%
+power at TT                           68.14 mW         67.94 mW
+routed wire                           1.067 m          1.041 m
+ECO                                   2 h 05 min       1 h 13 min
+====================================  ===============  ===============
+
+Hand-off set of the run (``build/handoff``)::
+
+    afc_engine.gds                     184,877,590 bytes
+    afc_engine.lef                          80,746 bytes
+    afc_engine.spef                    238,255,573 bytes
+    afc_engine.v                        12,563,026 bytes
+    afc_engine_func.sdc                    224,337 bytes
+    afc_engine_func_fast.lib               438,701 bytes
+    afc_engine_func_slow.lib               440,232 bytes
+    afc_engine_func_typical.lib            439,338 bytes
+    afc_engine_scan_chains.txt             900,501 bytes
+    afc_engine_shift.sdc                   215,543 bytes
+    afc_engine_shift_fast.lib              423,300 bytes
+    afc_engine_shift_slow.lib              424,769 bytes
+    afc_engine_shift_typical.lib           423,914 bytes
+    approved.txt                             8,703 bytes
+    cell_list_command.txt                       76 bytes
+    dont_use.txt                             4,929 bytes
+    make_cell_list.py                        6,943 bytes
+    removed.tsv                              9,635 bytes
+
 signoff-22: views and sign-off again at e3a2eec, on signoff-21's build
 -----------------------------------------------------------------------
 
