@@ -13,14 +13,14 @@ handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
 function, ports and registers are described in the specification and the
 interface guide.
 
-The block is signed off. signoff-21, ``make signoff`` in a fresh clone of
-0f74e37 with an empty build folder, reads SIGNOFF PASS, and the same
-build passes ``signoff run --release``. signoff-22 wrote the views again
-on that build at e3a2eec, with the scan chain order added, and reads the
-same verdicts. The hand-off set described here comes from signoff-22.
-Figures that name signoff-20 come from the build before signoff-21, on
-the older grid (M8 and M9 at 21.6 um). The Results table gives
-signoff-21's, which signoff-22 repeats.
+The block is signed off. signoff-23, ``make signoff`` at 0a030cd with the
+M6 and M7 straps at 10.8 um, reads SIGNOFF PASS, and the same build passes
+``signoff run --release``. Its build reused the synthesis, floorplan and
+pins of signoff-21, a fresh clone with an empty build folder, and ran every
+later stage. The hand-off set described here and the Results table come
+from signoff-23. Figures that name signoff-20 or signoff-21 come from
+earlier grids (M8 and M9 at 21.6 um up to signoff-20, M6 at 5.4 um and M7
+at 21.6 um up to signoff-22).
 
 Hand-off set
 ------------
@@ -169,9 +169,14 @@ Run                        M8 and M9 pitch  VDD              VSS
 =========================  ===============  ===============  ===============
 signoff-20                 21.6 um          2.38% (16.7 mV)  2.16%
 signoff-21                 10.8 um          1.73% (12.1 mV)  1.50% (10.5 mV)
+signoff-23                 10.8 um          1.45% (10.2 mV)  1.43% (10.0 mV)
 =========================  ===============  ===============  ===============
 
-In signoff-13 and signoff-21 the worst drop lay at the register file ``egr e1``.
+signoff-23 has M6 and M7 at 10.8 um as well; the runs before it had M6 at
+5.4 um and M7 at 21.6 um. In signoff-13 and signoff-21 the worst drop lay
+at the register file ``egr e1``. In signoff-23 the worst VDD drop lies at a
+clock buffer beside the register files (195.6, 130.1 um) and the worst VSS
+drop at ``ing e0``.
 The drop of the top's own grid, from its supply to the block's M9 pins, adds
 to the block's figure, so budget it on top of the block's.
 
@@ -231,12 +236,12 @@ your own for the block.
 ========================================  =====================  ==========
 Figure of the ``clk_core`` tree           Value                  Run
 ========================================  =====================  ==========
-Register clock arrival at TT              210.2 to 285.8 ps      eco-20
-Register file clock pins from the mean    +15.5 to +32.6 ps      eco-20
+Register clock arrival at TT              204.5 to 260.7 ps      eco-22
+Register file clock pins from the mean    +8.9 to +29.4 ps       eco-22
 arrival at TT
-Port registers from the mean arrival at   34.7 ps (limit 57 ps)  signoff-20
+Port registers from the mean arrival at   19.0 ps (limit 57 ps)  signoff-23
 SS
-Worst register clock slew at TT           53.6 ps (limit 60 ps)  signoff-20
+Worst register clock slew at TT           54.8 ps (limit 60 ps)  signoff-23
 ========================================  =====================  ==========
 
 The port budgets below count from the mean clock arrival of the block's
@@ -302,7 +307,7 @@ Scan is full. The flow swaps every flip-flop for its scan twin and stitches
 17 chains, 16 on ``clk_core`` (``scan_in[0]`` to ``[15]``) and chain 16 on
 ``clk_csr``. The chains are ordered by clock leaf after the clock tree, and
 the final order is the set's ``afc_engine_scan_chains.txt``. The scan
-shift check of signoff-21 flushed all 17 chains of the final netlist.
+shift check of signoff-23 flushed all 17 chains of the final netlist.
 
 ==========  ===========  =============  =============================
 Mode        ``scan_en``  ``scan_mode``  Clocks
@@ -380,16 +385,16 @@ Results
 ============================  =====================================  ==========
 Figure                        Value                                  Run
 ============================  =====================================  ==========
-Setup at SS, func             +20.7 ps (TT +271.2, FF +393.9)        signoff-21
-Setup at SS, shift            +704.6 ps                              signoff-21
-Hold, both modes              +12.7 ps SS, +10.3 ps TT, +4.9 ps FF   signoff-21
-Clock slew at TT              56.0 ps, 0 of 15,873 clock pins over   signoff-21
-Port registers at SS          34.6 ps from the mean (limit 57.1)     signoff-21
-Static IR drop                1.73% VDD (12.1 mV), 1.50% VSS         signoff-21
-Power at TT                   68.14 mW                               signoff-21
-Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-21
-Cells                         91,190 final, 75,655 synthesized       signoff-21
-Four-state reset              pass, 60,545 checks in each of two     signoff-21
+Setup at SS, func             +14.9 ps (TT +287.7, FF +416.0)        signoff-23
+Setup at SS, shift            +720.3 ps                              signoff-23
+Hold, both modes              +13.9 ps SS, +9.3 ps TT, +4.7 ps FF    signoff-23
+Clock slew at TT              54.8 ps, 0 of 15,873 clock pins over   signoff-23
+Port registers at SS          19.0 ps from the mean (limit 57.1)     signoff-23
+Static IR drop                1.45% VDD (10.2 mV), 1.43% VSS         signoff-23
+Power at TT                   67.94 mW                               signoff-23
+Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-23
+Cells                         91,290 final, 75,655 synthesized       signoff-23
+Four-state reset              pass, 60,545 checks in each of two     signoff-23
                               runs
 ============================  =====================================  ==========
 
@@ -398,13 +403,10 @@ Open items
 
 The following open items of the block bear on the top.
 
-* Hold at FF is +4.9 ps (signoff-21), the thinnest margin of the block, on
-  the register port input ``csr_wdata[18]`` to ``u_csr.held_data[18]``.
-  Any later edit near the drop counters needs the ECO's hold pass again.
-* The port registers lie 34.6 ps from the mean clock arrival at SS
-  (signoff-21), within the specification's 57 ps but over the 30 ps of the
-  plan.
-* The global route still overflows (422 after its first pass, route-16),
+* Hold at FF is +4.7 ps (signoff-23), the thinnest margin of the block, on
+  a scan input between two drop-counter flip-flops. Any later edit near the
+  drop counters needs the ECO's hold pass again.
+* The global route still overflows (207 after its first pass, route-17),
   although the detailed route ends clean. Sign-off does not judge it as a
   failure.
 * The block holds about 58% more cells than the planned 48,000, mostly
@@ -413,4 +415,6 @@ The following open items of the block bear on the top.
   drops. Saturation is proved on the statistics unit alone, which leaves
   out the read path beyond the unit and the sources of the drops.
 * A rebuild takes hours. ``make signoff`` from a clean checkout took
-  6 h 02 min (signoff-21), 2 h 05 min of it in the ECO.
+  6 h 02 min (signoff-21), 2 h 05 min of it in the ECO. signoff-23's
+  stages from the power grid on took about 4 h 15 min, 1 h 13 min of it in
+  the ECO.

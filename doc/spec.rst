@@ -562,7 +562,9 @@ The trial's settings differ from sign-off's (5.48% where signoff-20 read
 its figures carries over. On the 21.6 um grid signoff-20 read 2.38% on
 VDD (16.7 mV, 0.8 mV under the limit) and 2.16% on VSS. On the 10.8 um
 grid signoff-21 read 1.73% on VDD (12.1 mV, 5.4 mV under the limit) and
-1.50% on VSS, both at ``egr e1``.
+1.50% on VSS, both at ``egr e1``. With M6 and M7 at 10.8 um as well,
+signoff-23 read 1.45% on VDD (10.2 mV, 7.3 mV under the limit) and 1.43%
+on VSS.
 
 Clock tree
 ~~~~~~~~~~

@@ -10,7 +10,7 @@ ports and emits IEEE 802.1Qau congestion notification records. The block is
 built flat on ASAP7 with the fab's approved cell list at 875 MHz, around
 eight `fakeregfile_128x64` macros.
 
-![final routed layout, signoff-21](runs/signoff21.png)
+![final routed layout, signoff-23](runs/signoff23.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for the chip top are in
@@ -18,82 +18,82 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-signoff-21 is the run of record: `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of 0f74e37 with `build/` a link to an empty folder, synthesis
-to GDS, the ECO, the hand-off set, every own check and `signoff run`
-whole, in one invocation of 6 h 02 min (peak memory 39.1 GB in its largest
-process). It reads **SIGNOFF PASS afc_engine: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record**, and every own check of
-`make signoff` passes, the hand-off set check among them.
+signoff-23 is the run of record: `make signoff SIGNOFF_ARGS=--record` at
+0a030cd, whose power grid runs M6 and M7 straps at 10.8 um and whose scan
+chains are ordered by nearest neighbour and 2-opt. Its build took the
+synthesis, floorplan and pins of signoff-21 (a fresh clone of 0f74e37 with
+an empty build folder) with their stamps, since the inputs of those stages
+are the same, and ran every later stage: the power grid to the global
+route by `make route-global`, then the detailed route, the finish, the
+ECO, the hand-off set, every own check and `signoff run` whole in one
+invocation of 3 h 05 min (peak memory 38.1 GB). It reads **SIGNOFF PASS
+afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record**, and every own check of `make signoff` passes, the
+hand-off set check among them. The branch was merged into main after the
+run. The commits after it change documents, records and one comment in
+`flow/pdn.tcl` (no command); a clean checkout of this README's commit was
+not run again. The figures below come from signoff-23 unless a row names
+another run.
 
-signoff-22 ran `make signoff SIGNOFF_ARGS=--record` again at e3a2eec on
-signoff-21's build. e3a2eec adds the scan chain order to the hand-off set
-and its check, and changes CI's own placement stage, which no later stage
-reads. Every stage through the ECO kept its stamp, since none of their
-inputs changed, and the views stage and the checks ran again (26 min 39 s).
-It reads the same verdict, with the same figures and 18 hand-off files. The
-commits after e3a2eec change documents and records only; a clean checkout
-of this README's commit was not run again. The figures below come from
-signoff-21, which signoff-22 repeats, unless a row names another run.
-
-The design is **signed off** at e3a2eec. The records are in
+The design is **signed off** at 0a030cd. The records are in
 `runs/signoff.rst`, the ECO and the route in `runs/route.rst`, and the
-figures in `runs/signoff.csv`.
+figures in `runs/signoff.csv`. signoff-21 and signoff-22, on the grid
+before (M6 at 5.4 um, M7 at 21.6 um), also read SIGNOFF PASS.
 
 What is open is listed under Open items and in `signoff/pending`: the
 global route's overflow, which sign-off does not judge as a failure, the
 drop-counter clock leaves that only the ECO mends, the router's stops in
 the ECO, and a few weaknesses of the flow and the tests.
 
-
 The RTL, the reference model, the testbench, the constraints and every
 layout stage are complete at full size, and the RTL is frozen. The register
 files stand in one row of four facing pairs along the north edge, the scan
-chains are ordered by clock leaf after the tree, every stage estimates
-wires with the values fitted to an earlier extraction, and global placement
-holds sites back over the ingress drop counters and at the foot of the
-ingress wall. The ECO on the routed database swaps flavours for hold,
-splits the slow drop-counter clock leaves under new buffers, and puts delay
-buffers on every hold endpoint below 5 ps.
+chains are ordered by clock leaf and wire after the tree, every stage
+estimates wires with the values fitted to an earlier extraction, and global
+placement holds sites back over the ingress drop counters and at the foot
+of the ingress wall. The ECO on the routed database swaps flavours for
+hold, splits the slow drop-counter clock leaves under new buffers, and puts
+delay buffers on every hold endpoint below 5 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-21, 0f74e37 |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-23, 0a030cd |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-21, 0f74e37; 1acc437 at freeze |
-| Setup at SS with OCV | no negative slack | +20.7 ps in func at SS (TT +271.2 ps, FF +393.9 ps); shift +704.6 ps at SS (TT +824.5, FF +889.4) | signoff-21, 0f74e37 |
-| Hold at SS, TT and FF | no negative slack | +12.7 ps SS, +10.3 ps TT, +4.9 ps FF in both modes, after 71 flavour swaps and 24 delay buffers (eco-21) | signoff-21, 0f74e37 |
-| Clock slew | at most 60 ps at TT | 56.0 ps, 0 of 15,873 clock pins over, after eco-21 split eight drop-counter leaf nets under 21 buffers (83.2 ps before) | signoff-21, 0f74e37 |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 34.6 ps at SS (clk_core), over the plan's 30 | signoff-21, 0f74e37 |
-| Routing | no overflow, no marker | 422 overflow at global route (first pass), 380 on the repaired database; 0 router markers after the detailed route's 14 iterations and eco-21's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-21, 0f74e37; route-16 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 54,887 markers in 17 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-21, 0f74e37 |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-21, 0f74e37 |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 13.2% of final cells | own checks of signoff-21, 0f74e37 |
-| Static IR drop | within 2.5% a rail | 1.73% (12.1 mV) on VDD, 1.50% (10.5 mV) on VSS, at `egr e1` | signoff-21, 0f74e37 |
-| Power | reported | 68.14 mW at TT on the bench workload | signoff-21, 0f74e37 |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of signoff-21, 0f74e37 |
-| South pin order | bit for bit | matches, 407 pins | own checks of signoff-21, 0f74e37 |
-| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of signoff-21, 0f74e37 |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-21, 0f74e37 |
-| Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-22, e3a2eec |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-23, 0a030cd; 1acc437 at freeze |
+| Setup at SS with OCV | no negative slack | +14.9 ps in func at SS (TT +287.7 ps, FF +416.0 ps); shift +720.3 ps at SS (TT +835.9, FF +897.7) | signoff-23, 0a030cd |
+| Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
+| Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 19.0 ps at SS (clk_core) | signoff-23, 0a030cd |
+| Routing | no overflow, no marker | 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-23, 0a030cd; route-17 |
+| DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 59,114 markers in 16 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-23, 0a030cd |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-23, 0a030cd |
+| SLVT share | at most 32% | 15.3% of synthesized cells, 12.6% of final cells | own checks of signoff-23, 0a030cd |
+| Static IR drop | within 2.5% a rail | 1.45% (10.2 mV) on VDD, 1.43% (10.0 mV) on VSS | signoff-23, 0a030cd |
+| Power | reported | 67.94 mW at TT on the bench workload | signoff-23, 0a030cd |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of signoff-23, 0a030cd |
+| South pin order | bit for bit | matches, 407 pins | own checks of signoff-23, 0a030cd |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of signoff-23, 0a030cd |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-23, 0a030cd |
+| Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-23, 0a030cd |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.656 x 134.160 um die, 28,798.2 um2, 54.0%; floorplan check passes | signoff-21, 0f74e37 |
-| Size | about 75,700 synthesized cells (the specification's corrected figure) | 75,655 synthesized, 91,190 final, at `N_PROFILES` = 4 | signoff-21, 0f74e37 |
+| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.656 x 134.160 um die, 28,798.2 um2, 54.0%; floorplan check passes | signoff-23, 0a030cd |
+| Size | about 75,700 synthesized cells (the specification's corrected figure) | 75,655 synthesized, 91,290 final, at `N_PROFILES` = 4 | signoff-23, 0a030cd |
 
 ## Release
 
-Release 1.1 is tag `v1.1` on the commit that records signoff-22. Its build
-is signoff-21's, made from a fresh clone of 0f74e37, with the views and
-checks of e3a2eec. On that build `signoff run signoff/afc_engine.toml
---release --out build/release_signoff_22` reads **SIGNOFF PASS afc_engine:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The
-hand-off set (GDS with the register files as empty cells, LEF, Liberty for
-both modes at SS, TT and FF, netlist, SPEF, one SDC per mode, the scan
-chain order and the cell list) is described in `doc/integration.rst`. The
-pending list names one open item, the global route's overflow.
+Release 1.2 is tag `v1.2` on the commit that records signoff-23, whose
+build is described under Status. On that build `signoff run
+signoff/afc_engine.toml --release --out build/release_signoff_23` reads
+**SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults**. The hand-off set (GDS with the register files as empty
+cells, LEF, Liberty for both modes at SS, TT and FF, netlist, SPEF, one SDC
+per mode, the scan chain order and the cell list) is described in
+`doc/integration.rst`. The pending list names one open item, the global
+route's overflow.
 
-Release 1.0 (tag `v1.0`) is signoff-21 with the same verdicts and figures.
-Its hand-off set lacks the scan chain order.
+Release 1.1 (tag `v1.1`, signoff-22) and release 1.0 (tag `v1.0`,
+signoff-21) are the grid before, with the same verdicts. Release 1.0's
+hand-off set lacks the scan chain order.
 
 ## RTL freeze
 
@@ -111,57 +111,52 @@ checks coverage on every landing.
 open although sign-off passes: the global route's overflow. The rest are
 weaknesses of the flow and the tests, listed here.
 
-- The global route overflows on the horizontal layers: 422 in its first
-  pass and 380 on the repaired database (route-16), mostly M4 and M6,
-  while M7 carries 3% of its capacity. The detailed route ends clean. Grid
-  trials on cts-10 (`runs/route.rst`) read 222 with M6 straps at 10.8 um
-  and 177 at 21.6 um, both with a drop past the IR limit, and 253 with M6
-  and M7 both at 10.8 um, whose drop is lower than the committed grid's.
-  A branch with that grid and a shorter chain order (route-17, from the
-  power grid on) read 207 overflow in the first pass and 269 on the
-  repaired database, against 422 and 380, with setup at -14.2 ps after
-  the global route's repair (route-16: -5.6 ps). It is not merged; its
-  detailed route, ECO and sign-off are recorded in `runs/route.rst` as
-  far as they ran.
+- The global route overflows on the horizontal layers: 207 in its first
+  pass and 269 on the repaired database (route-17), mostly M4 and M6,
+  while M7 carries 2.4% of its capacity. The detailed route ends clean.
+  Moving the M6 and M7 straps to 10.8 um halved the first pass's overflow
+  (422 in route-16), and three grid trials before it and two partial
+  blockages in placement lowered it too (`runs/route.rst`). The markers
+  left sit at the ingress drop counters and the foot of the ingress wall.
 - The drop-counter clock leaves are mended only by the ECO on the routed
-  database (eco-21: 8 leaves, 21 new clock buffers, two extra detailed
-  routes, 2 h 05 min for the stage). Each of the 256 entry gates drives 33
+  database (eco-22: one leaf, 3 new clock buffers; eco-21 on the grid
+  before: 8 leaves, 21 buffers). Each of the 256 entry gates drives 33
   flops that the placer spreads bit-sliced over about 80 x 47 um. Three
   trials copied the gates before the tree, per group of flops within 20, 30
   and 60 um (cts-11 to cts-13, `runs/cts.rst`): the first did not
   legalize, the second met slew but added 5,232 clock buffers and lost
   101 ps of setup, and the third left the leaves as wide as before. Grouping
   each entry's flops in placement, or a gate per byte of an entry in the
-  RTL, are not tried. The clock tree has 3,633 buffers (6.9% of the cell
+  RTL, are not tried. The clock tree had 3,633 buffers (6.9% of the cell
   area) after cts-10.
 - The ECO's detailed route stops with DRT-1231 on pins that no edit
   touches. In eco-21 it stopped three times in pass 1, each time on
   another drop-counter flop pin, and the fourth and last attempt routed
-  clean. The cells around the first pin are those of the finish database,
+  clean; in eco-22 it stopped once, on `u_cp.equilibrium3[4]/SE`, and the
+  second attempt routed clean. The cells around the first pin are those of the finish database,
   and the router's pin access finds access points for every pin, so the
   cause is not the ECO's cells; it was not found (`runs/route.rst`). A
   fifth stop would end the stage.
-- Hold at FF has +4.9 ps in sign-off (signoff-21), on the register port
-  input `csr_wdata[18]` to `u_csr.held_data[18]`. The ECO's own extraction
-  read +5.0 ps there, exactly its selection slack, so that endpoint got no
-  delay buffer; the two extractions still differ by about 0.1 ps.
+- Hold at FF has +4.7 ps in sign-off (signoff-23), on the scan input of
+  `u_stats.g_space[0].g_entry[59].value[2]`. The ECO's own extraction read
+  the same, but its last pass stops when no slack is negative, so the
+  endpoints between 0 and 5 ps that remain then get no delay buffer.
 - CI places without the timing- and routability-driven modes, which took
   20.6 of its 25.5 minutes. Its globally placed database serves the
   structural checks only and is not the placement of the flow
   (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
-  e3a2eec with an empty HOME.
+  e3a2eec with an empty HOME (the CI stage is unchanged since).
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
 - The detailed route writes its database only at the end, and the router
   cannot resume on it.
-- Ordering the chains by clock leaf about doubles the chain wire between
-  flops (51.2 mm against 24.9 mm in cts-10), because many drop-counter
-  leaves hold only a few flops of a chain. An order by nearest neighbour
-  and 2-opt, with a change of clock leaf counted as 10 um, read 34.6 mm on
-  cts-10's chains for 14% more leaf changes (`runs/cts.rst`), and 34.5 mm
-  on the trial branch's tree (cts-14), which took 282 more hold buffers on
-  scan inputs. It is on that branch only.
+- Ordering the chains by clock leaf and wire (nearest neighbour and
+  2-opt, a change of leaf counted as 10 um) leaves 34.5 mm of chain wire
+  in cts-14, against 25.0 mm in location order and 51.2 mm with the rule
+  before (cts-10), and it took 282 more hold buffers on scan inputs than
+  cts-10 (`runs/cts.rst`). The two changes of signoff-23 were run
+  together, so their parts of the gain are not separated.
 - The split of the drop-counter increment (ffec50e) is proved equal to the
   unit before it at the ports and in every register that can be read, from
   the first reset on (`formal/stats_split/run.sh`, four bounded induction
@@ -199,7 +194,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make synth` | approved cell list, then ORFS synthesis with the list in force |
 | `make place-global` | floorplan, pins, power grid, scan flops, then global placement without the timing- and routability-driven modes, with the chains stitched, legalized without repair (the CI stage) |
 | `make place` | floorplan, pins, power grid, scan flops and placement with the chains stitched, each saving a database |
-| `make cts` | clock tree, with the register files on leaf buffers of their own, then repair at SS and FF in a session of its own |
+| `make cts` | clock tree, with the register files on leaf buffers of their own, the scan chains ordered again by clock leaf and wire (`flow/scan_order.py`: nearest neighbour and 2-opt, a change of leaf counted as 10 um), then repair at SS and FF in a session of its own |
 | `make route-global`, `make route` | a second split of slow clock leaf nets, global routing with two rounds of repair, then detailed routing (`DETAIL_ROUTE_ROUNDS`, to iteration 22 by default, earlier when clean) |
 | `make finish`, `make eco` | fill, final database, DEF, netlist, SPEF and GDS; then the timing ECO on the routed database: threshold-voltage swaps for setup and hold, which need no routing, then (`ECO_CELLS=1`, the default) up to `ECO_PASSES` (4) passes, each on the last one's routed and extracted result: clock leaf nets with a register clock pin above 57 ps at TT are split under new LVT buffers for their far pins, and the hold endpoints below 5 ps get delay buffers that lift them to 10 ps (those on a leaf split in the same pass wait for the next); each pass is routed in detail in one session an attempt (`flow/eco_route.tcl`, up to 22 rounds, a new attempt after a stop on a pin without access), and the first pass that finds nothing to mend ends the stage |
 | `make views` | hand-off set in `build/handoff/`: GDS, LEF abstract, Liberty for `func` and `shift` at SS, TT and FF (each in a session of its own, without port drivers), final netlist and SPEF, one SDC per mode written by `write_sdc`, the scan chain order, and the cell-list script with its lists and command; `scripts/check_handoff.py` fails on a missing, empty or malformed item (`scripts/test_check_handoff.sh`, in CI, shows it fail on incomplete sets) |
