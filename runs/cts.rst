@@ -318,7 +318,7 @@ cts-14: the tree on place-14 (trial)
 cts-14 is the tree stage on place-14, which was placed with the M6 and M7
 straps at 10.8 um (``route.rst``), and with the chains ordered by nearest
 neighbour and 2-opt at 10 um a change (``flow/scan_order.py``, called by
-``scan_restitch.tcl``), on a branch of its own::
+``scan_restitch.tcl``), on the branch that signoff-23 ran::
 
     hops between clock nets: 12528 before, 7129 after
     chain wire between flops: 24974 um before, 34459 um after
