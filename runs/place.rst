@@ -177,7 +177,8 @@ digest did not change.
 With that, ``.ci/run`` passed in 7 min 9 s on a clean clone of e3a2eec with
 an empty HOME and an empty build folder, alone on the machine: flow through
 global placement and the function sign-off beside it in 275 s, early
-sign-off 63 s, own checks 91 s.
+sign-off 63 s, own checks 91 s. On a clean clone of fada9eb, with the grid of
+signoff-23, it passed in 6 min 55 s.
 
 place-9: fitted wire estimates and a partial blockage
 -----------------------------------------------------

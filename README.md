@@ -145,7 +145,8 @@ weaknesses of the flow and the tests, listed here.
   20.6 of its 25.5 minutes. Its globally placed database serves the
   structural checks only and is not the placement of the flow
   (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
-  e3a2eec with an empty HOME (the CI stage is unchanged since).
+  e3a2eec and in 6 min 55 s on a clean clone of fada9eb (the new grid),
+  each with an empty HOME.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
