@@ -34,17 +34,25 @@ module afc_csr #(
 
   logic        request;
   logic        request_start;
+  logic        request_phase;
+  logic        port_idle;
+  logic        access_done;
+  logic        flush;
+  logic        flush_return;
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_data;
-  logic        request_core;
+  logic        phase_core;
+  logic        flush_core;
+  logic        flush_seen;
   logic        capture;
   logic        access_pending;
+  logic        perform;
+  logic        done_phase;
   logic        core_write;
   logic [11:0] core_address;
   logic [31:0] core_data;
-  logic        acknowledge_core;
-  logic        acknowledge_return;
+  logic        done_return;
   logic        read_load;
   logic [31:0] read_data;
   logic [31:0] own_rdata;
@@ -56,14 +64,22 @@ module afc_csr #(
   logic [6:0]  error_entry;
 
   // Register the request
-  // A new request waits until the acknowledge of the last one has drained, so that an access cut short by a port reset cannot complete the next one early.
-  assign request_start = csr_req & ~request & ~acknowledge_return & ~rst_csr;
+  // Each access flips the request phase, and it is complete when the core's completed phase returns equal to it. A new request waits for the flush after a port reset, so that an acknowledge of an access cut short by the reset never completes a later one.
+  assign port_idle = ~flush & ~flush_return & (request_phase == done_return);
+  assign request_start = csr_req & ~request & port_idle & ~rst_csr;
 
   always_ff @(posedge clk_csr) begin
     if (rst_csr)
       request <= 1'b0;
     else
-      request <= csr_req & (request | ~acknowledge_return);
+      request <= csr_req & (request | port_idle);
+  end
+
+  always_ff @(posedge clk_csr) begin
+    if (rst_csr)
+      request_phase <= 1'b0;
+    else if (request_start)
+      request_phase <= ~request_phase;
   end
 
   // Hold the access
@@ -75,16 +91,36 @@ module afc_csr #(
     end
   end
 
-  // Synchronize the request
+  // Flush the core's phase after a port reset
+  // The flush stays up until the core has echoed it, so that a reset of any width reaches the core, and the core then takes the port's phase as its completed phase.
+  always_ff @(posedge clk_csr) begin
+    if (rst_csr)
+      flush <= 1'b1;
+    else
+      flush <= flush & ~flush_return;
+  end
+
+  // Synchronize the phase and the flush
   afc_sync u_request_sync (
     .clk      (clk_core),
-    .data_in  (request),
-    .data_out (request_core)
+    .data_in  (request_phase),
+    .data_out (phase_core)
   );
 
+  afc_sync u_flush_sync (
+    .clk      (clk_core),
+    .data_in  (flush),
+    .data_out (flush_core)
+  );
+
+  // Echo the flush
+  always_ff @(posedge clk_core) begin
+    flush_seen <= flush_core;
+  end
+
   // Copy the held access into the core
-  // The copy is enabled by the synchronized request because the held registers belong to clk_csr. The register bus and the read multiplexers behind it then see only core registers.
-  assign capture = request_core & ~acknowledge_core & ~access_pending;
+  // The copy is enabled by the synchronized phase because the held registers belong to clk_csr. The register bus and the read multiplexers behind it then see only core registers.
+  assign capture = (phase_core != done_phase) & ~access_pending & ~flush_core & ~rst_core;
 
   always_ff @(posedge clk_core) begin
     if (capture) begin
@@ -102,17 +138,20 @@ module afc_csr #(
       access_pending <= capture;
   end
 
-  // Acknowledge in the core
+  assign perform = access_pending & ~flush_core & ~rst_core;
+
+  // Complete the access in the core
+  // The completed phase has no reset, so that a core reset neither repeats an access that was performed nor drops one that was not. The port's flush sets it.
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      acknowledge_core <= 1'b0;
-    else
-      acknowledge_core <= access_pending | (acknowledge_core & request_core);
+    if (flush_core)
+      done_phase <= phase_core;
+    else if (perform)
+      done_phase <= ~done_phase;
   end
 
   // Drive the register bus
-  assign reg_wr = access_pending & core_write & ~rst_core;
-  assign reg_rd = access_pending & ~core_write & ~rst_core;
+  assign reg_wr = perform & core_write;
+  assign reg_rd = perform & ~core_write;
   assign reg_addr = core_address;
   assign reg_wdata = core_data;
 
@@ -175,22 +214,29 @@ module afc_csr #(
       read_data <= '0;
   end
 
-  // Synchronize the acknowledge
+  // Synchronize the completed phase and the flush echo
   afc_sync u_acknowledge_sync (
     .clk      (clk_csr),
-    .data_in  (acknowledge_core),
-    .data_out (acknowledge_return)
+    .data_in  (done_phase),
+    .data_out (done_return)
+  );
+
+  afc_sync u_flush_return_sync (
+    .clk      (clk_csr),
+    .data_in  (flush_seen),
+    .data_out (flush_return)
   );
 
   // Acknowledge and read data on the port
-  // The acknowledge is registered once more after the synchronizer, because the read data must load at the same edge and only the last synchronizer stage may feed logic.
-  assign read_load = acknowledge_return & ~csr_ack & request;
+  // The read data loads only when this access's phase has returned, at least two clk_csr periods after the core loaded it.
+  assign access_done = request & csr_req & (request_phase == done_return);
+  assign read_load = access_done & ~csr_ack;
 
   always_ff @(posedge clk_csr) begin
     if (rst_csr)
       csr_ack <= 1'b0;
     else
-      csr_ack <= acknowledge_return & (csr_ack | request);
+      csr_ack <= access_done;
   end
 
   always_ff @(posedge clk_csr) begin

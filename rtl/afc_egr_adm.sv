@@ -9,7 +9,7 @@ module afc_egr_adm (
 
   input  logic [3:0][19:0] pool_size,
   input  logic [3:0][19:0] pool_reserve,
-  input  logic [3:0][19:0] pool_total,
+  input  logic [3:0][20:0] pool_total,
   input  logic [3:0][19:0] pool_shared,
   input  logic             port_fits,
 
@@ -134,8 +134,8 @@ module afc_egr_adm (
   endfunction
 
   // Pool occupancy plus the admit before within a room, bit 20 of the room marks it negative
-  function automatic logic pool_fits(input logic [20:0] room, input logic [19:0] occupancy, input logic [6:0] admitted);
-    return ~room[20] & ~1'(({2'b00, room[19:0]} - {2'b00, occupancy} - 22'(admitted)) >> 21);
+  function automatic logic pool_fits(input logic [20:0] room, input logic [20:0] occupancy, input logic [6:0] admitted);
+    return ~room[20] & ~1'(({3'b000, room[19:0]} - {2'b00, occupancy} - 23'(admitted)) >> 22);
   endfunction
 
   // Scale the free cells by alpha, saturating at 20 bits
@@ -194,7 +194,7 @@ module afc_egr_adm (
   assign admitted_before = (enq_write & same_pool) ? enq_cells : 7'd0;
   assign admitted_shared_before = (enq_shared & same_pool) ? enq_cells : 7'd0;
   assign full_fits = pool_fits(full_room, pool_total[enq_pool3], admitted_before);
-  assign pool_shared_fits = pool_fits(pool_shared_room, pool_shared[enq_pool3], admitted_shared_before);
+  assign pool_shared_fits = pool_fits(pool_shared_room, {1'b0, pool_shared[enq_pool3]}, admitted_shared_before);
 
   // Enqueue decision
   assign enq_active = enq_valid3 & ~enq_error3;

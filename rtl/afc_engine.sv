@@ -156,7 +156,7 @@ module afc_engine #(
   logic [127:0]     pause_vector;
   logic [3:0][19:0] ing_pool_size;
   logic [3:0][19:0] ing_pool_reserve;
-  logic [3:0][19:0] ing_pool_total;
+  logic [3:0][20:0] ing_pool_total;
   logic [3:0][19:0] ing_pool_shared;
   logic             ing_port_fits;
 
@@ -223,7 +223,7 @@ module afc_engine #(
   logic             egr_deq_clamp;
   logic [3:0][19:0] egr_pool_size;
   logic [3:0][19:0] egr_pool_reserve;
-  logic [3:0][19:0] egr_pool_total;
+  logic [3:0][20:0] egr_pool_total;
   logic [3:0][19:0] egr_pool_shared;
   logic             egr_port_fits;
 

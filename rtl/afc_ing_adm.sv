@@ -16,7 +16,7 @@ module afc_ing_adm (
 
   input  logic [3:0][19:0] pool_size,
   input  logic [3:0][19:0] pool_reserve,
-  input  logic [3:0][19:0] pool_total,
+  input  logic [3:0][20:0] pool_total,
   input  logic [3:0][19:0] pool_shared,
   input  logic             port_fits,
 
@@ -170,8 +170,8 @@ module afc_ing_adm (
   endfunction
 
   // Pool occupancy plus the admit before within a room, bit 20 of the room marks it negative
-  function automatic logic pool_fits(input logic [20:0] room, input logic [19:0] occupancy, input logic [6:0] admitted);
-    return ~room[20] & ~1'(({2'b00, room[19:0]} - {2'b00, occupancy} - 22'(admitted)) >> 21);
+  function automatic logic pool_fits(input logic [20:0] room, input logic [20:0] occupancy, input logic [6:0] admitted);
+    return ~room[20] & ~1'(({3'b000, room[19:0]} - {2'b00, occupancy} - 23'(admitted)) >> 22);
   endfunction
 
   // Scale the free cells by alpha, saturating at 20 bits
@@ -207,9 +207,10 @@ module afc_ing_adm (
   assign paused_after_decision = (enq_hit_enq_decision & (enq_bucket4 == 2'd2)) | (paused_after_writeback & ~(enq_hit_deq_decision & deq_resume4));
 
   // Room registers, edge 3
+  // A packet of no cells gets a negative headroom room, so that it never takes the headroom step and never pauses the entry.
   always_ff @(posedge clk) begin
     min_room <= {1'b0, enq_min} - 21'(enq_cells2);
-    headroom_room <= {1'b0, enq_headroom} - 21'(enq_cells2);
+    headroom_room <= (enq_cells2 == 7'd0) ? {1'b1, 20'd0} : {1'b0, enq_headroom} - 21'(enq_cells2);
     shared_room <= {1'b0, enq_limit} - 21'(enq_cells2);
     full_room <= {1'b0, pool_size[enq_pool2]} - 21'(enq_cells2);
     pool_shared_room <= {1'b0, pool_room_clamped} - 21'(enq_cells2);
@@ -235,7 +236,7 @@ module afc_ing_adm (
   assign admitted_before = (enq_write & same_pool) ? enq_cells : 7'd0;
   assign admitted_shared_before = (enq_shared & same_pool) ? enq_cells : 7'd0;
   assign full_fits = pool_fits(full_room, pool_total[enq_pool3], admitted_before);
-  assign pool_shared_fits = pool_fits(pool_shared_room, pool_shared[enq_pool3], admitted_shared_before);
+  assign pool_shared_fits = pool_fits(pool_shared_room, {1'b0, pool_shared[enq_pool3]}, admitted_shared_before);
 
   // Paused state before this enqueue
   assign paused_now = (enq_match_enq & enq_write & (enq_bucket4 == 2'd2)) | (paused3 & ~(enq_match_deq & deq_write & deq_resume4));

@@ -30,7 +30,7 @@ module afc_pool #(
 
   output logic [3:0][19:0] pool_size,
   output logic [3:0][19:0] pool_reserve,
-  output logic [3:0][19:0] pool_total,
+  output logic [3:0][20:0] pool_total,
   output logic [3:0][19:0] pool_shared
 );
 
@@ -62,9 +62,9 @@ module afc_pool #(
   logic              pool_together;
   logic [7:0]        total_change;
   logic [7:0]        shared_change;
-  logic [20:0]       admit_total_sum;
+  logic [21:0]       admit_total_sum;
   logic [20:0]       admit_shared_sum;
-  logic [20:0]       release_total_sum;
+  logic [21:0]       release_total_sum;
   logic [20:0]       release_shared_sum;
   logic              total_release_apart;
   logic              shared_release_apart;
@@ -88,13 +88,20 @@ module afc_pool #(
   // Port check and register read
   logic [19:0]       check_occupancy;
   logic [19:0]       check_limit;
-  logic [19:0]       read_value;
+  logic [20:0]       read_value;
 
   // Select one of four words by a one-hot select
   function automatic logic [19:0] select4(input logic [3:0][19:0] values, input logic [3:0] select);
     select4 = '0;
     for (int i = 0; i < 4; i++)
       select4 |= values[i] & {20{select[i]}};
+  endfunction
+
+  // Select one of four totals by a one-hot select
+  function automatic logic [20:0] select4_total(input logic [3:0][20:0] values, input logic [3:0] select);
+    select4_total = '0;
+    for (int i = 0; i < 4; i++)
+      select4_total |= values[i] & {21{select[i]}};
   endfunction
 
   // Select one of sixteen words by a one-hot select
@@ -154,28 +161,29 @@ module afc_pool #(
   assign pool_together = enq_pool == deq_pool;
   assign total_change = (deq_release & pool_together) ? enq_minus_deq : enq_plus;
   assign shared_change = (deq_shared & pool_together) ? enq_minus_deq : enq_plus;
-  assign admit_total_sum = {1'b0, select4(pool_total, enq_pool_select)} + {{13{total_change[7]}}, total_change};
+  assign admit_total_sum = {1'b0, select4_total(pool_total, enq_pool_select)} + {{14{total_change[7]}}, total_change};
   assign admit_shared_sum = {1'b0, select4(pool_shared, enq_pool_select)} + {{13{shared_change[7]}}, shared_change};
-  assign release_total_sum = {1'b0, select4(pool_total, deq_pool_select)} - 21'(deq_cells);
+  assign release_total_sum = {1'b0, select4_total(pool_total, deq_pool_select)} - 22'(deq_cells);
   assign release_shared_sum = {1'b0, select4(pool_shared, deq_pool_select)} - 21'(deq_cells);
 
   // Load the pools, clamped at zero
+  // The total has 21 bits, because shared admits are checked against the shared count only, so the total can reach twice the pool size.
   // The loads and the hold are exclusive, so the next value is an AND-OR of the three. A negative sum drops its load, and the register loads zero.
   assign total_release_apart = deq_release & ~(enq_admit & pool_together);
   assign shared_release_apart = deq_shared & ~(enq_shared & pool_together);
-  assign total_admit_load = enq_pool_select & {4{~rst & enq_admit & ~admit_total_sum[20]}};
-  assign total_release_load = deq_pool_select & {4{~rst & total_release_apart & ~release_total_sum[20]}};
+  assign total_admit_load = enq_pool_select & {4{~rst & enq_admit & ~admit_total_sum[21]}};
+  assign total_release_load = deq_pool_select & {4{~rst & total_release_apart & ~release_total_sum[21]}};
   assign total_keep = {4{~rst}} & ~(enq_pool_select & {4{enq_admit}}) & ~(deq_pool_select & {4{total_release_apart}});
   assign shared_admit_load = enq_pool_select & {4{~rst & enq_shared & ~admit_shared_sum[20]}};
   assign shared_release_load = deq_pool_select & {4{~rst & shared_release_apart & ~release_shared_sum[20]}};
   assign shared_keep = {4{~rst}} & ~(enq_pool_select & {4{enq_shared}}) & ~(deq_pool_select & {4{shared_release_apart}});
 
   for (genvar pool = 0; pool < 4; pool++) begin : gen_pool
-    logic [19:0] total;
+    logic [20:0] total;
     logic [19:0] shared;
 
     always_ff @(posedge clk) begin
-      total <= (admit_total_sum[19:0] & {20{total_admit_load[pool]}}) | (release_total_sum[19:0] & {20{total_release_load[pool]}}) | (total & {20{total_keep[pool]}});
+      total <= (admit_total_sum[20:0] & {21{total_admit_load[pool]}}) | (release_total_sum[20:0] & {21{total_release_load[pool]}}) | (total & {21{total_keep[pool]}});
       shared <= (admit_shared_sum[19:0] & {20{shared_admit_load[pool]}}) | (release_shared_sum[19:0] & {20{shared_release_load[pool]}}) | (shared & {20{shared_keep[pool]}});
     end
 
@@ -207,16 +215,16 @@ module afc_pool #(
 
   // Read registers
   always_comb begin
-    read_value = select16(port_limit, address_select & {16{limit_space}});
-    read_value |= select16(port_occupancy, address_select & {16{occupancy_space}});
+    read_value = {1'b0, select16(port_limit, address_select & {16{limit_space}})};
+    read_value |= {1'b0, select16(port_occupancy, address_select & {16{occupancy_space}})};
     for (int k = 0; k < 4; k++) begin
-      read_value |= pool_size[k] & {20{pool_space & address_select[4 * k]}};
-      read_value |= pool_reserve[k] & {20{pool_space & address_select[4 * k + 1]}};
-      read_value |= pool_total[k] & {20{pool_space & address_select[4 * k + 2]}};
-      read_value |= pool_shared[k] & {20{pool_space & address_select[4 * k + 3]}};
+      read_value |= {1'b0, pool_size[k] & {20{pool_space & address_select[4 * k]}}};
+      read_value |= {1'b0, pool_reserve[k] & {20{pool_space & address_select[4 * k + 1]}}};
+      read_value |= pool_total[k] & {21{pool_space & address_select[4 * k + 2]}};
+      read_value |= {1'b0, pool_shared[k] & {20{pool_space & address_select[4 * k + 3]}}};
     end
   end
 
-  assign pool_rdata = {12'd0, read_value};
+  assign pool_rdata = {11'd0, read_value};
 
 endmodule

@@ -79,23 +79,33 @@ reason = "each reset pin is sampled by a two-flop synchronizer in its own domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request"]
-reason = "the registered request enters clk_core through a two-flop synchronizer"
+from = ["u_csr.request_phase"]
+reason = "the request phase enters clk_core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.acknowledge_core"]
-reason = "the core acknowledge returns to clk_csr through a two-flop synchronizer"
+from = ["u_csr.flush"]
+reason = "the register port's flush after its reset enters clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.done_phase"]
+reason = "the core's completed phase returns to clk_csr through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.flush_seen"]
+reason = "the core's echo of the flush returns to clk_csr through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.held_write", "u_csr.held_address", "u_csr.held_data"]
-reason = "held from the request until the acknowledge, and copied into the core only when the synchronized request is seen"
+reason = "held from the request until its phase returns, and copied into the core only when the synchronized phase differs from the completed phase"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.read_data"]
-reason = "held in the core between accesses, and loaded into csr_rdata only when the synchronized acknowledge rises"
+reason = "loaded in the core only when an access is performed, and loaded into csr_rdata only when that access's phase has returned through the synchronizer"
 
 # Registers that synthesis merged or renamed
 [[retimed]]
