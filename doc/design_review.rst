@@ -329,3 +329,88 @@ These findings concern the layout of signoff-20 and the flow that made it.
        derives the die, the register file row, the pins, the grid, the
        clock tree and the port budgets, and corrects the planned size.
      - Specification, Sizes and margins; README
+
+Review of the repaired register port
+------------------------------------
+
+The register port was redesigned after two faults of the RTL: an
+acknowledge of an access cut short by a one-edge register port reset
+completed the next access, and a core reset of a few edges made the core
+perform an acknowledged access again, so that in both cases a later write
+was acknowledged and lost. The port now completes each access by a request
+phase that the core returns, and a port reset starts a flush that the core
+echoes. A reader who had only the interface guide (Register port, Resets,
+Requests that meet) and the specification (Clocks, resets and modes) worked
+resets of each domain at each position around an access, overlapping
+resets, a second reset in a flush, slow and fast clock ratios and power-up
+through it. Every fault was a behaviour that the guide left open or stated
+too broadly, and each fix is a sentence of the guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - If a core reset cleared the synchronizers of the request phase and
+       the flush, a core reset with the port idle would make the core see a
+       request phase of zero against its completed phase, and perform the
+       last access again.
+     - serious
+     - The guide states that the port's synchronizers, the flush echo and
+       the completed phase are not reset by the core reset, and that the
+       core follows the flush in reset.
+     - ``core_reset``, ``csr_reset``
+   * - P2
+     - If a port reset cleared the held address and data, the core could
+       copy them while they changed, within one core period of the reset,
+       and perform a mixed write.
+     - serious
+     - The guide states that the held address, data and write enable are
+       not reset and change only when a request is taken.
+     - ``csr_reset``
+   * - P3
+     - At power-up with random contents, a core reset released before the
+       port's flush reaches the core lets the core perform the random held
+       access.
+     - serious
+     - The guide requires the register port reset pin low at least four
+       ``clk_csr`` cycles plus four ``clk_core`` cycles before the core
+       reset pin rises.
+     - Four-state reset check (both pins low from the start)
+   * - P4
+     - A port reset while ``csr_ack`` is high clears it with ``csr_req``
+       still high, and the held request is taken again after the flush. The
+       guide did not say what happens when the host then lowers
+       ``csr_req`` before that access completes.
+     - serious
+     - The guide states that a port reset clears ``csr_ack`` even while
+       ``csr_req`` is high, that a request high at the end of the flush is a
+       new access, and that an access whose request falls before its
+       acknowledge is performed without one, the next request waiting for
+       its phase.
+     - ``csr_reset``
+   * - P5
+     - With a core reset just after the core echoed a flush, a reading in
+       which the reset cleared the echo let the port end the flush early.
+     - minor
+     - Covered by the fix of P1: the flush path is outside the core reset.
+     - ``core_reset``
+   * - P6
+     - A reset pulse that no edge of its clock samples has no effect, which
+       the claim of reset pulses of any width did not say.
+     - minor
+     - The guide states it.
+     - None (no edge, no effect)
+   * - P7
+     - An access held across a port reset can be performed twice, once
+       before the reset and once after it, which matters for a write of
+       ``STATUS``, ``ERR_INJECT`` or a drop counter.
+     - minor
+     - The guide states it and tells the host to read such a register back
+       instead of holding the write across a port reset.
+     - ``csr_reset``

@@ -227,6 +227,9 @@ Clock           Pin        ``func``             ``shift``   Uncertainty, setup
 ``clk_csr``     west, M6   5 ns (200 MHz)       10 ns       150 ps / 8 ps
 ==============  =========  ===================  ==========  ===================
 
+In ``func``, either clock may run at any frequency up to the one in this
+table, at any ratio to the other, for example below speed at bring-up.
+
 The block contains its own clock trees, built with LVT buffers. Each
 register file hangs on a leaf buffer of its own. The Liberty views were
 written with these trees propagated, so their arcs count from the clock

@@ -204,7 +204,8 @@ Bits      Field
 4:3       service pool, as received
 6:5       reason: 0 admitted, 1 no room, 2 counter parity error,
           3 descriptor parity error
-7         ingress: the entry is paused after this decision.
+7         ingress: the entry is paused as this enqueue sees it (a release
+          of the same cycle is not seen) or by this enqueue.
           Egress: the congestion point sampled this packet.
 ========  ===============================================================
 
@@ -248,28 +249,46 @@ The register port is a four-phase handshake on ``clk_csr``:
    sees ``csr_ack`` low.
 
 The exact timing is as follows. The engine registers ``csr_req`` on every
-``clk_csr`` edge. At the edge where ``csr_req`` is seen high for the first
-time, it also registers ``csr_we``, ``csr_addr`` and ``csr_wdata``. The
-registered request passes to the core through a two-flop synchronizer. At
-the first ``clk_core`` edge at which the synchronized request is high and
-the core's acknowledge is low, the core copies the held address, data and
-write enable into its own registers. It performs the access at the next
-edge and sets its acknowledge there. A read returns the register's value
-from the cycle that ends at that edge, and a write takes effect at that
-edge. The core clears its acknowledge at the first edge at which the
-synchronized request is low. The core acknowledge passes back through a
-two-flop synchronizer on ``clk_csr`` into the acknowledge register, whose
-output is ``csr_ack``. ``csr_rdata`` is loaded at the same edge.
+``clk_csr`` edge. A request is taken at an edge where ``csr_req`` is high,
+no access is registered, and the port is idle, which means that the previous
+access has completed and no flush after a register port reset is in
+progress. At that edge the engine also registers ``csr_we``, ``csr_addr``
+and ``csr_wdata`` and flips its request phase. The phase passes to the core
+through a two-flop synchronizer. At the first ``clk_core`` edge at which the
+synchronized phase differs from the core's completed phase and no access is
+in progress, the core copies the held address, data and write enable into
+its own registers. It performs the access at the next edge and flips its
+completed phase there. A read returns the register's value from the cycle
+that ends at that edge, and a write takes effect at that edge. The
+completed phase returns through a two-flop synchronizer on ``clk_csr``. At
+the first edge at which the returned phase equals the request phase while
+``csr_req`` is high, ``csr_ack`` rises and ``csr_rdata`` is loaded. Both
+happen at least two ``clk_csr`` periods after the core loaded the read
+data. ``csr_ack`` is low from the edge at which ``csr_req`` is first seen
+low, and a new request can be taken at the next edge. If the host lowers
+``csr_req`` before ``csr_ack`` rises, the access is still performed but
+gets no acknowledge, and the next request is taken once its phase has
+returned.
 
-A new request is taken only after the acknowledge of the previous one has
-returned low through the synchronizer, so a request held across a register
-port reset is performed once, after the reset.
+Each access thus gets exactly one rise of ``csr_ack``, and only the access
+that the port has registered can complete. A register port reset starts a
+flush. The port raises a flush signal that passes to the core through a
+two-flop synchronizer, and while the core sees it, it takes the port's
+phase as its completed phase and performs nothing. The core echoes the
+flush back through a two-flop synchronizer. The port lowers the flush once
+it sees the echo, and it is idle again once the echo has fallen and the two
+phases agree. A request raised during the flush waits and is then taken.
+At the clock frequencies of the specification the flush ends within about
+six ``clk_csr`` cycles after the reset.
 
 Registers
 ---------
 
 Addresses are 12-bit word addresses. Counts are in 256-byte cells, 20 bits
-wide, and read back zero-extended. A read of a reserved address or of a
+wide, and read back zero-extended. A pool's occupancy is 21 bits wide,
+because it can reach twice the pool's size (Pool and port checks in the
+specification), so bit 20 of ``ING_POOL_OCC`` and ``EGR_POOL_OCC`` is set
+above 0xFFFFF. A read of a reserved address or of a
 profile at or beyond ``N_PROFILES`` returns zero, and a write to one is
 ignored. Every register is in the core domain and is reset by the core
 reset.
@@ -409,14 +428,16 @@ reset.
      - Profile of egress entry *e* = 8 * port + queue
    * - 0x400 + e
      - ``ING_DROPS[e]``
-     - RC
+     - WC
      - 0
-     - Packets dropped at ingress entry *e*. Any write clears it.
+     - Packets dropped at ingress entry *e*. Any write clears it, and a
+       read does not change it.
    * - 0x480 + e
      - ``EGR_DROPS[e]``
-     - RC
+     - WC
      - 0
-     - Packets dropped at egress entry *e*. Any write clears it.
+     - Packets dropped at egress entry *e*. Any write clears it, and a
+       read does not change it.
 
 Profile *p* occupies four words, so ``N_PROFILES`` = 16 fills 0x100 to
 0x13F and 0x140 to 0x17F. A profile index register is as wide as needed for
@@ -449,31 +470,47 @@ Resets
 
 Each reset pin is sampled by a two-flop synchronizer in its own domain, so the
 domain enters and leaves reset two edges of its clock after the pin changes.
-The registers use the synchronized reset synchronously.
+A pulse that no edge of its clock samples has no effect. The registers use
+the synchronized reset synchronously.
 
 * A core reset alone clears every register in the core domain: counts,
   pools, port aggregates, paused state, configuration, drop counters,
   status and the congestion point. The counter rows read as zero until they
   are written again. ``dec_ready`` is low, no decision, pause bit or record
-  is driven, and descriptors are ignored. A register request that is
-  outstanding stays unacknowledged until the core leaves reset, and is then
-  performed. If the core is reset after it acknowledged a request that the
-  host still holds, ``csr_ack`` falls and the access is performed again
-  when the core leaves reset. The read data of an access that the core
-  performed before the reset is not cleared, so a read whose acknowledge
-  reaches the port during the core reset returns the value read at its
-  access edge.
-* A register port reset alone clears the request and acknowledge registers
-  and ``csr_rdata``. The core sees the request fall and lowers its
-  acknowledge. A write that the core had performed stays, and the core
-  keeps processing descriptors throughout. Requests are ignored until the
-  register port leaves reset.
-* Both resets are asynchronous to the other domain, so two cases at a reset
-  edge have either outcome, and a host must not depend on one. A request
-  raised at the edge where the register port enters reset may be taken by
-  the core or not. An acknowledge already in the register port's
-  synchronizer when the core enters reset may reach ``csr_ack`` before it
-  falls, or not at all.
+  is driven, and descriptors are ignored. The register port's
+  synchronizers, the flush echo and the completed phase are not reset, and
+  the core follows the flush in reset too. A register access that the core
+  had not performed when the reset began is performed when the core leaves
+  reset, and ``csr_ack`` rises after that. An access that the core had
+  performed is not performed again, and its acknowledge reaches
+  ``csr_ack`` as without the reset. The read data of that access is not
+  cleared, so such a read returns the value read at its access edge, before
+  the reset. ``csr_ack`` never falls in a core reset while ``csr_req`` is
+  held.
+* A register port reset alone clears the request and acknowledge registers,
+  ``csr_ack`` and ``csr_rdata`` (even while ``csr_req`` is high), and
+  starts the flush described under Register port. The held address, data
+  and write enable are not reset and change only when a request is taken.
+  An access registered before the reset may have been performed or not,
+  and its acknowledge never reaches ``csr_ack``. A write that the core had
+  performed stays. A request that is high when the flush ends, whether
+  held across the reset or raised during it, is taken then as a new access
+  and performed once. The core keeps processing descriptors throughout.
+* An access held across a register port reset can therefore be performed
+  twice, once before the reset and once after it. A host that may reset the
+  register port should not hold a write of ``STATUS``, of ``ERR_INJECT`` or
+  of a drop counter across that reset, and should read the register back
+  instead.
+* Both resets are asynchronous to the other domain, so whether an access
+  that meets a reset is performed before the reset or after it depends on
+  where the edges fall, and a host must not depend on one. Each access that
+  the port has taken since its last reset completes exactly once in the
+  core.
+* At power-up, with both clocks running, the register port reset pin must
+  go low at least four ``clk_csr`` cycles plus four ``clk_core`` cycles
+  before the core reset pin rises. The port's flush then sets the core's
+  completed phase, which has no reset of its own, before the core leaves
+  reset, so the random contents of the held registers are never performed.
 
 ``dec_ready`` is a register loaded with the inverse of the core's internal
 reset, so it rises one cycle after the core leaves reset. The input

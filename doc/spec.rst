@@ -75,15 +75,17 @@ headroom occupancies and the profile of the entry giving ``MIN``,
 3. Minimum, if ``m + c <= MIN`` and the pool's full check passes.
 4. Shared, if the entry is not paused, ``s + c <= L``, the pool's shared
    check passes and the port's shared check passes.
-5. Headroom, if ``h + c <= HEADROOM`` and the pool's full check passes.
-   This pauses the entry.
+5. Headroom, if *c* >= 1, ``h + c <= HEADROOM`` and the pool's full check
+   passes. This pauses the entry.
 6. Otherwise the packet is dropped with reason 1 and counted in the entry's
    drop counter.
 
-A paused entry therefore sends every packet past its minimum to headroom.
-Only a packet that is charged to headroom pauses the entry, so a drop never
-pauses an entry that holds no cells. A lossy priority has ``HEADROOM`` = 0
-and is never paused.
+A paused entry therefore sends every packet of one cell or more past its
+minimum to headroom. A packet of zero cells never takes the headroom step,
+so if neither the minimum nor the shared step takes it, it is dropped with
+reason 1. Only a packet that is charged to headroom pauses the entry, so a
+drop never pauses an entry, and an entry that holds no headroom cells is
+never paused. A lossy priority has ``HEADROOM`` = 0 and is never paused.
 
 Egress enqueue
 ~~~~~~~~~~~~~~
@@ -111,6 +113,9 @@ Pool and port checks
 Each space has four service pools. Each keeps its total occupancy *T* (every
 bucket) and its shared occupancy *S* in flip-flops, updated once a cycle as
 occupancy plus admitted cells minus released cells, clamped at zero.
+Shared admits are checked against *S* only, so *T* can reach
+``2 * SIZE - RESERVE`` when the minimum and headroom buckets hold more than
+the reserve. *T* is therefore held in 21 bits and *S* in 20.
 
 * The full check holds ``T + a + c <= SIZE``.
 * The shared check holds ``S + a_s + c <= SIZE - RESERVE`` (at least 0).
@@ -136,6 +141,8 @@ port aggregate *P*                every decision in cycles up to *t* - 3
 entry's profile index             its value in cycle *t* + 2
 other configuration registers     their values in cycle *t* + 3
 ================================  ===============================================
+
+The resume test of a release sees the same.
 
 The limit and the port aggregate thus lag the two newest decisions, while
 the pool checks miss only the releases of cycle *t* - 1. An enqueue does not
@@ -295,12 +302,15 @@ Clock           ``func``             ``shift``   Setup / hold uncertainty
 ``clk_csr``     5 ns (200 MHz)       10 ns       150 ps / 8 ps
 ==============  ===================  ==========  =========================
 
-The two clocks are asynchronous. Each domain has its own active-low reset,
-which may change at any time at its pin and is sampled by a two-flop
-synchronizer. The registers use the synchronized reset synchronously,
-because the scan flip-flops of the kit have no reset pin. The only crossings
-are the register request and acknowledge, each through a two-flop
-synchronizer, and the held address, data and read data that they qualify.
+The two clocks are asynchronous. In ``func``, either clock may run at any
+frequency up to the one in this table, at any ratio to the other. Each
+domain has its own active-low reset, which may change at any time at its
+pin and is sampled by a two-flop synchronizer. The registers use the
+synchronized reset synchronously, because the scan flip-flops of the kit
+have no reset pin. The only crossings are the register port's request
+phase, completed phase, flush and flush echo, each through a two-flop
+synchronizer, and the held address, data and read data that the phases
+qualify.
 Each crossing is bounded to one core period.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
