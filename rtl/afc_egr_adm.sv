@@ -134,8 +134,9 @@ module afc_egr_adm (
   endfunction
 
   // Pool occupancy plus the admit before within a room, bit 20 of the room marks it negative
+  // A room is below 2^20, so an occupancy with bit 20 set never fits, and the subtraction needs only the low 20 bits.
   function automatic logic pool_fits(input logic [20:0] room, input logic [20:0] occupancy, input logic [6:0] admitted);
-    return ~room[20] & ~1'(({3'b000, room[19:0]} - {2'b00, occupancy} - 23'(admitted)) >> 22);
+    return ~room[20] & ~occupancy[20] & ~1'(({2'b00, room[19:0]} - {2'b00, occupancy[19:0]} - 22'(admitted)) >> 21);
   endfunction
 
   // Scale the free cells by alpha, saturating at 20 bits
