@@ -28,14 +28,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the die at 1.6:1 and the core for 54% utilization
+# Size the smallest die at 1.6:1 whose core holds the cells at 54% utilization
 # The core top sits on a 2.16 um grid, a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that
-# macros flush with it keep their pins on track. The core bottom moves by whole rows to set the utilization.
+# macros flush with it keep their pins on track. The core bottom moves by whole rows to set the utilization. The
+# search starts from a die without margins and grows it, because the core is wider than 1.6 times its height.
 set utilization 0.54
 set aspect 1.6
 set margin 2.16
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {0.24 * floor((sqrt($core_target / $aspect) + 2 * $margin) / 0.24)}]
+set die_height [expr {0.24 * floor(sqrt($core_target / $aspect) / 0.24)}]
 while 1 {
     set die_width [expr {$aspect * $die_height}]
     set core_width [expr {0.054 * floor(($die_width - 2 * $margin) / 0.054 + 1e-6)}]
