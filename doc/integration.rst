@@ -8,7 +8,7 @@ Integration notes for the chip top
 later, drives the PFC pause vector of the pipe's sixteen ports and emits
 congestion notification records. A host reaches its registers through a
 handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
-214.7 x 134.2 um, built with the approved cell list around eight
+214.3 x 133.9 um, built with the approved cell list around eight
 ``fakeregfile_128x64`` register files, at ``N_PROFILES`` = 4. Its
 function, ports and registers are described in the specification and the
 interface guide.
@@ -88,7 +88,7 @@ file each time it is written, and again at sign-off.
 Outline and pins
 ----------------
 
-The die is 214.656 x 134.160 um (28,798.2 um2, within the specification's
+The die is 214.272 x 133.920 um (28,695.3 um2, within the specification's
 outline goal of 28,800 um2). Signal pins sit on three edges, each 0.6 um
 deep at the die edge, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and
 M7. Along the south and west edges the pins are spread evenly over the
@@ -98,8 +98,8 @@ lie twice the pitch apart. The east edge has no pins.
 =====  ======  ====  ====================================
 Edge   Layers  Pins  Pitch
 =====  ======  ====  ====================================
-South  M5, M7  407   0.517 um (210.33 um of core width)
-West   M4, M6  117   1.101 um (128.79 um of core height)
+South  M5, M7  407   0.516 um (209.95 um of core width)
+West   M4, M6  117   1.108 um (129.60 um of core height)
 North  M7, M5  2     2.0 um apart at the core's centre
 East           0
 =====  ======  ====  ====================================
@@ -118,11 +118,12 @@ From south to north, the west edge holds ``scan_in[0]`` to ``scan_in[16]``,
 ``csr_rdata`` and ``scan_out[0]`` to ``scan_out[16]``. Buses run from bit 0
 upward.
 
-On the north edge ``clk_core`` is placed on M7 1.0 um west of the core's
-centre (x = 107.325 um) and ``rst_core_n`` on M5 1.0 um east of it.
+On the north edge ``clk_core`` is placed on M7 at x = 106.128 um and
+``rst_core_n`` on M5 at x = 108.156 um, about 1 um either side of the
+core's centre (x = 107.136 um) on the nearest tracks.
 
 The south order is the buffer manager's interface order and is checked bit
-for bit at sign-off (407 pins in order, signoff-20). Place the buffer
+for bit at sign-off (407 pins in order). Place the buffer
 manager's and the MACs' ends of these nets in the same order to keep the
 top's routing straight.
 

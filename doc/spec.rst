@@ -334,7 +334,7 @@ basis, and the scan shift test checks the rule at every clock edge.
 Floorplan
 ---------
 
-The die is 214.7 x 134.2 um, 1.6:1 with its long edge south, sized for 54%
+The die is 214.3 x 133.9 um, 1.6:1 with its long edge south, sized for 54%
 utilization by the synthesized cells with scan flip-flops and the eight
 macros. The descriptor, decision, pause and notification pins sit on the
 south edge in the interface order, the register port and scan pins on the
@@ -366,10 +366,12 @@ reference model.
 Sizes and margins
 -----------------
 
-The layout figures below are those of signoff-20 (``make signoff`` at
-b4270e8) wherever no other run is named, and the next sign-off run will
-replace them. Figures without a run follow from the flow scripts and the
-kit's LEF.
+Each layout figure below names the run that made it, and signoff-20
+(``make signoff`` at b4270e8) made those that name none. Runs up to
+signoff-23 built the RTL before the repairs of the register port, of
+zero-cell packets and of pool totals, whose netlist had 879 fewer cells and
+whose die was 214.656 x 134.160 um. Figures without a run follow from the
+flow scripts and the kit's LEF.
 
 Die and core
 ~~~~~~~~~~~~
@@ -378,55 +380,49 @@ The floorplan stage (``flow/floorplan.tcl``) sizes the die from the
 synthesized netlist. It counts each flip-flop at the size of its scan twin
 (SDFHx1, 1.35 x 0.27 um, in place of DFFHQNx1, 1.08 x 0.27 um), because the
 flops are swapped for scan flops after the floorplan. For the netlist of
-75,655 cells (signoff-20's count) the stage reports 12,368.4 um2 of
-standard cells, and the synthesis statistics summed with the LEF sizes give
-the same. The run records do not keep this figure. The eight register files
-add 8 x 8.36 x 33.6 = 2,247.2 um2. With 54% starting utilization, a 1.6:1
-outline and a 2.16 um margin::
+76,534 cells (place-17) the stage reports 12,449.2 um2 of standard cells.
+The eight register files add 8 x 8.36 x 33.6 = 2,247.2 um2. The die is the
+smallest at 1.6:1, on a 0.24 um grid of heights, whose core holds these at
+54% starting utilization with a margin of at least 2.16 um::
 
-    core target   (12,368.4 + 2,247.2) / 0.54                     = 27,065.9 um2
-    die height    0.24 x floor((sqrt(27,065.9 / 1.6) + 2 x 2.16) / 0.24)
-                  = 0.24 x floor(134.38 / 0.24)                   = 134.16 um
-    die width     1.6 x 134.16                                    = 214.656 um
-    core width    0.054 x floor((214.656 - 2 x 2.16) / 0.054)     = 210.33 um (3,895 sites)
-    core top      2.16 x floor((134.16 - 2.16) / 2.16)            = 131.76 um
-    rows          round(27,065.9 / 210.33 / 0.27) = round(476.6)  = 477
-    core height   477 x 0.27                                      = 128.79 um
-    core bottom   131.76 - 128.79                                 = 2.97 um
+    core target   (12,449.2 + 2,247.2) / 0.54                     = 27,215.6 um2
+    die height    first try 0.24 x floor(sqrt(27,215.6 / 1.6) / 0.24)
+                  = 130.32 um, then 0.24 um steps until the core fits = 133.92 um
+    die width     1.6 x 133.92                                    = 214.272 um
+    core width    0.054 x floor((214.272 - 2 x 2.16) / 0.054)     = 209.952 um (3,888 sites)
+    core top      2.16 x floor((133.92 - 2.16) / 2.16)            = 131.76 um
+    rows          round(27,215.6 / 209.952 / 0.27) = round(480.1) = 480
+    core height   480 x 0.27                                      = 129.60 um
+    core bottom   131.76 - 129.60                                 = 2.16 um
 
 The die height is kept on a 0.24 um grid and the core width on whole sites.
 The core top lies on a 2.16 um grid, which is 8 rows and 45 M4 tracks, so
 that the register files placed flush with it keep their pins on track. The
-core bottom moves by whole rows to meet the utilization. The die would grow
-in 0.24 um steps only if fewer than 2.16 um were left under the core, and
-2.97 um are left, so the first height stands.
+core bottom moves by whole rows to meet the utilization. At 133.68 um the
+core top falls to 129.60 um and 481 rows would be needed, so 133.92 um is
+the first height whose core fits.
 
 ====================  ==============================  ===========================
 Item                  Derived                         Recorded
 ====================  ==============================  ===========================
-Die                   214.656 x 134.160 um            28,798.2 um2 (signoff-20)
-Core                  210.330 x 128.790 um            27,088.4 um2 (signoff-20)
-Core margins          2.16 um west, 2.17 um east,     not recorded
-                      2.97 um south, 2.40 um north
-Start utilization     14,615.6 / 27,088.4 = 54.0%     54.0% (signoff-9, signoff-10)
-Final utilization                                     63.1% with taps and register
-                                                      files, 14,752.0 um2 of cells
-                                                      (signoff-20)
+Die                   214.272 x 133.920 um            28,695.3 um2 (place-17)
+Core                  209.952 x 129.600 um            27,209.8 um2 (place-17)
+Core margins          2.16 um on every side
+Start utilization     14,696.4 / 27,209.8 = 54.0%     54.0% (place-17)
 ====================  ==============================  ===========================
 
 The specification's outline goal is a die of at most 28,800 um2, which the
-die meets by 1.8 um2. The margin in cell area is thinner than that. With
-*A* the area of the cells and register files, the die height takes its next
-step once::
+die meets by 104.7 um2. With *A* the area of the cells and register files,
+the die keeps its height while the 480 rows hold *A* at 54%::
 
-    sqrt(A / 0.54 / 1.6) + 4.32 >= 134.40
-    A >= 1.6 x 130.08^2 x 0.54 = 14,619.6 um2
+    A < 0.54 x 209.952 x 0.27 x 480.5 = 14,708.6 um2
 
-That is 4.0 um2 above the present 14,615.6 um2, or about eleven scan
-flip-flops of 0.3645 um2. The next die, 215.04 x 134.40 um (28,901.4 um2),
-breaks the goal. If you change ``N_PROFILES``, the cell list or the
-synthesis settings, compare the die in the floorplan report with the goal
-before you run the later stages.
+That is 12.2 um2, or about 33 scan flip-flops of 0.3645 um2, above the
+present 14,696.4 um2. The next die, 214.656 x 134.160 um (28,798.2 um2),
+holds up to 14,735.0 um2 within the goal, and the one after it, 215.040 x
+134.400 um (28,901.4 um2), breaks it. If you change ``N_PROFILES``, the
+cell list or the synthesis settings, compare the die in the floorplan report
+with the goal before you run the later stages.
 
 Register file row
 ~~~~~~~~~~~~~~~~~
@@ -434,7 +430,7 @@ Register file row
 The four pairs are centred on the odd eighths of the core width, each
 centre rounded to 0.432 um (8 sites and 9 M5 tracks):
 
-    centre(i) = 2.16 + (2i + 1) x 210.33 / 8,   i = 0 to 3
+    centre(i) = 2.16 + (2i + 1) x 209.952 / 8,   i = 0 to 3
 
 The enqueue copy stands 12 um west of the centre and the dequeue copy 12 um
 east of it, so a pair is 8.36 + 24 + 8.36 = 40.72 um wide. Every copy stands
@@ -444,21 +440,21 @@ at y = 131.76 - 33.6 = 98.16 um.
 Space      Centre (um)  Enqueue copy x (um)  Dequeue copy x (um)
 =========  ===========  ===================  ===================
 ingress    28.512       8.152 (E0)           40.512 (D0)
-ingress    81.216       60.856 (E1)          93.216 (D1)
+ingress    80.784       60.424 (E1)          92.784 (D1)
 egress     133.488      113.128 (E0)         145.488 (D0)
-egress     186.192      165.832 (E1)         198.192 (D1)
+egress     185.760      165.400 (E1)         197.760 (D1)
 =========  ===========  ===================  ===================
 
-The gaps between neighbouring pairs are 11.98, 11.55 and 11.98 um, the
-middle one narrowed by the rounding of the centres. The row ends 5.99 um
-from the west core edge and 5.94 um from the east one. Every copy has a
+The gaps between neighbouring pairs are 11.55, 11.98 and 11.55 um, the
+outer ones narrowed by the rounding of the centres. The row ends 5.99 um
+from the west core edge and 5.99 um from the east one. Every copy has a
 2 um halo, which leaves about 20 um of rows in each channel and about 4 um
 at each end. The band with its halo is 35.6 um tall (132 rows), so
 removing the rows of the three gaps takes 3 x 132 = 396 rows with their 792
-end caps (place-10). The soft blockage in each channel mouth is 20 x 6 um
-(y 92.16 to 98.16 um). Below the band, 93.15 um of the core (345 rows, y
-2.97 to 96.12 um) has rows across its whole width. Taps stand every 25 um.
-The register files take 8.3% of the core area.
+end caps. The soft blockage in each channel mouth is 20 x 6 um (y 92.16 to
+98.16 um). Below the band, 93.96 um of the core (348 rows, y 2.16 to
+96.12 um) has rows across its whole width. Taps stand every 25 um. The
+register files take 8.3% of the core area.
 
 Pins
 ~~~~
@@ -472,19 +468,20 @@ M5 and 0.032 um wide on M6 and M7.
 =====  ====  =========================  ==========  ==========  =================
 Edge   Pins  Span (um)                  Pitch (um)  Layers      Same-layer pitch
 =====  ====  =========================  ==========  ==========  =================
-South  407   x 2.16 to 212.49 (210.33)  0.517       M5, M7      1.034 um
-West   117   y 2.97 to 131.76 (128.79)  1.101       M4, M6      2.202 um
-North  2     x 106.325 and 108.325      2.0         M7, M5
+South  407   x 2.16 to 212.11 (209.95)  0.516       M5, M7      1.032 um
+West   117   y 2.16 to 131.76 (129.60)  1.108       M4, M6      2.215 um
+North  2     x 106.128 and 108.156      2.0         M7, M5
 East   0
 =====  ====  =========================  ==========  ==========  =================
 
 The south pins follow the interface list in ``flow/south_pins.txt`` (407
-pins, checked in order in signoff-20). The west list has the register port
+pins, checked in order by the south pin check of every sign-off run). The west list has the register port
 in the middle and scan at both ends: 17 ``scan_in``, ``scan_en``,
 ``scan_mode``, ``csr_req``, ``csr_we``, 12 ``csr_addr``, 32 ``csr_wdata``,
 ``clk_csr``, ``rst_csr_n``, ``csr_ack``, 32 ``csr_rdata`` and 17
 ``scan_out``. On the north edge ``clk_core`` (M7) and ``rst_core_n`` (M5)
-sit 1 um either side of the core centre.
+sit about 1 um either side of the core centre (107.136 um), on the nearest
+tracks.
 
 Power grid
 ~~~~~~~~~~
