@@ -114,26 +114,35 @@ module afc_model (
   bit          res_cnm_vld [8];
   bit [63:0]   res_cnm_rec [8];
 
-  // Clock domain crossing and register port
+  // Register port, with the phase and flush crossings
+  bit          csr_sync1;
+  bit          csr_sync2;
+  bit          port_request;
+  bit          port_phase;
+  bit          port_flush;
+  bit          we_reg;
+  bit [11:0]   addr_reg;
+  bit [31:0]   wdata_reg;
+  bit          returned1;
+  bit          returned2;
+  bit          flushed1;
+  bit          flushed2;
+  bit          ack_reg;
+
+  // Core side of the register port
   bit          core_sync1;
   bit          core_sync2;
-  bit          req_core1;
-  bit          req_core2;
-  bit          ack_core;
+  bit          phase_core1;
+  bit          phase_core2;
+  bit          flush_core1;
+  bit          flush_core2;
+  bit          flush_echo;
+  bit          done_phase;
   bit          access_pending;
   bit          core_we;
   bit [11:0]   core_addr;
   bit [31:0]   core_wdata;
   bit [31:0]   read_hold;
-  bit          csr_sync1;
-  bit          csr_sync2;
-  bit          req_reg;
-  bit          we_reg;
-  bit [11:0]   addr_reg;
-  bit [31:0]   wdata_reg;
-  bit          ack_sync1;
-  bit          ack_sync2;
-  bit          ack_reg;
 
   longint      edge_count;
 
@@ -357,8 +366,6 @@ module afc_model (
     status = 0;
     err_info = 0;
     inject = 0;
-    ack_core <= 0;
-    access_pending = 0;
     edge_count = 0;
   endtask
 
@@ -469,7 +476,7 @@ module afc_model (
         limit = shared_limit(pool_size[ING][pool], pool_reserve[ING][pool], pool_shared_2[ING][pool], ing_alpha[prof]);
         if (m + count <= ing_min[prof] && full_ok) ing_bucket = 0;
         else if (!paused[entry] && s + count <= limit && shared_ok && port_ok) ing_bucket = 1;
-        else if (h + count <= ing_headroom[prof] && full_ok) ing_bucket = 2;
+        else if (count >= 1 && h + count <= ing_headroom[prof] && full_ok) ing_bucket = 2;
         ing_admit = (ing_bucket != 3);
       end
       ing_dec[0] = ing_admit;
@@ -732,7 +739,9 @@ module afc_model (
   // Core clock
   always @(posedge clk_core) begin
     bit         in_reset;
-    bit         request;
+    bit         phase_now;
+    bit         flush_now;
+    bit         capture;
     bit         access;
     bit [31:0]  read_value;
     bit         drop_clear [2];
@@ -743,12 +752,24 @@ module afc_model (
     int         slot;
 
     in_reset = !core_sync2;
-    request = req_core2;
+    phase_now = phase_core2;
+    flush_now = flush_core2;
     core_sync2 = core_sync1;
     core_sync1 = rst_core_n;
-    req_core2 = req_core1;
-    req_core1 = req_reg;
+    phase_core2 = phase_core1;
+    phase_core1 = port_phase;
+    flush_core2 = flush_core1;
+    flush_core1 = port_flush;
     edge_count = edge_count + 1;
+
+    // Copy a new phase, perform at the next edge, and count the phase done
+    // The completed phase has no reset: a flush from the port sets it, and a core reset neither repeats nor drops an access.
+    access = access_pending && !flush_now && !in_reset;
+    capture = (phase_now != done_phase) && !access_pending && !flush_now && !in_reset;
+    access_pending = capture;
+    flush_echo <= flush_now;
+    if (flush_now) done_phase <= phase_now;
+    else if (access) done_phase <= !done_phase;
 
     if (in_reset) begin
       clear_core();
@@ -763,7 +784,6 @@ module afc_model (
     end else begin
 
       // Register access one edge after the copy of the held request
-      access = access_pending;
       read_value = 0;
       drop_clear[0] = 0;
       drop_clear[1] = 0;
@@ -873,47 +893,57 @@ module afc_model (
       // Register write at this edge
       if (access && core_we) register_write(core_addr, core_wdata);
 
-      // Copy the held request, then acknowledge with the access
-      if (request && !ack_core && !access_pending) begin
-        core_we = we_reg;
-        core_addr = addr_reg;
-        core_wdata = wdata_reg;
-        access_pending = 1;
-      end else begin
-        access_pending = 0;
-      end
-      if (access) ack_core <= 1;
-      else if (!request) ack_core <= 0;
       dec_ready <= 1;
+    end
+
+    // Copy the held access
+    if (capture) begin
+      core_we = we_reg;
+      core_addr = addr_reg;
+      core_wdata = wdata_reg;
     end
   end
 
   // Register port clock
   always @(posedge clk_csr) begin
     bit in_reset;
+    bit returned;
+    bit flushed;
+    bit idle;
+    bit complete;
     in_reset = !csr_sync2;
+    returned = returned2;
+    flushed = flushed2;
     csr_sync2 = csr_sync1;
     csr_sync1 = rst_csr_n;
+    returned2 = returned1;
+    returned1 = done_phase;
+    flushed2 = flushed1;
+    flushed1 = flush_echo;
 
-    // A new request waits for the last acknowledge to return low
+    // Take a request only when no access is in flight and no flush is running
+    idle = !port_flush && !flushed && (port_phase == returned);
     if (in_reset) begin
-      req_reg <= 0;
+      port_request <= 0;
       ack_reg <= 0;
       csr_rdata <= 0;
+      port_phase <= 0;
+      port_flush <= 1;
     end else begin
-      req_reg <= csr_req && (req_reg || !ack_sync2);
-      if (csr_req && !req_reg && !ack_sync2) begin
+      port_request <= csr_req && (port_request || idle);
+      if (csr_req && !port_request && idle) begin
+        port_phase <= !port_phase;
         we_reg <= csr_we;
         addr_reg <= csr_addr;
         wdata_reg <= csr_wdata;
       end
 
-      // Acknowledge only a request registered since the reset
-      ack_reg <= ack_sync2 && (ack_reg || req_reg);
-      if (ack_sync2 && !ack_reg && req_reg) csr_rdata <= read_hold;
+      // Acknowledge when the phase of the registered request returns
+      complete = port_request && csr_req && (port_phase == returned);
+      ack_reg <= complete;
+      if (complete && !ack_reg) csr_rdata <= read_hold;
+      port_flush <= port_flush && !flushed;
     end
-    ack_sync1 <= ack_core;
-    ack_sync2 <= ack_sync1;
   end
 
   assign csr_ack = ack_reg;

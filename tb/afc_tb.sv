@@ -137,6 +137,8 @@ module afc_tb;
   end
 
   // Register port clock, 5 ns, phase offset from the core clock
+  localparam real CSR_HALF_NS = 2.5;
+
   initial begin
     longint count;
     clk_csr = 0;
@@ -145,12 +147,20 @@ module afc_tb;
     forever begin
       clk_csr = ~clk_csr;
       count = count + 1;
-      #(1.3 + real'(count) * 2.5 - $realtime);
+      #(1.3 + real'(count) * CSR_HALF_NS - $realtime);
     end
   end
 
   initial core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // Register port cycles, and the times of recent core edges for the reset sweeps
+  longint  csr_cycle;
+  realtime core_rise [1024];
+
+  initial csr_cycle = 0;
+  always @(posedge clk_csr) csr_cycle <= csr_cycle + 1;
+  always @(posedge clk_core) core_rise[int'(core_cycle % 1024)] = $realtime;
 
   // Failure reporting
   task automatic fail_now(input string message);
@@ -1269,9 +1279,55 @@ module afc_tb;
       release_cells(EGR, 14, pool, 1, pool, 9);
     end
     expect_empty("after the near-full reserves");
+
+    // Entry 40 is lossy and entry 41 lossless, both past their minimum with the port limit at zero
+    $display("PHASE zero-cell packets past the minimum and shared steps are dropped, not paused");
+    core_reset_pulse(4);
+    while (dut_dec_ready !== 1'b1) tick();
+    set_ing_profile(0, 10, 0, 0, 7);
+    set_ing_profile(3, 10, 100, 0, 7);
+    csr_write(profile_index_addr(ING, 8 * 5 + 1), 3);
+    idle(4);
+    spaced_ing(5, 0, 0, 2560, ids[0]);
+    spaced_ing(5, 1, 0, 2560, ids[1]);
+    expect_ing(ids[0], 0, 0, 0, "ten cells of entry 40 to the minimum");
+    expect_ing(ids[1], 0, 0, 0, "ten cells of entry 41 to the minimum");
+    csr_write(ing_prof_addr(0, 0), 5);
+    csr_write(ing_prof_addr(3, 0), 5);
+    csr_write(port_limit_addr(ING, 5), 0);
+    idle(4);
+    spaced_ing(5, 0, 0, 0, ids[2]);
+    spaced_ing(5, 1, 0, 0, ids[3]);
+    expect_ing(ids[2], 3, 1, 0, "zero cells at the lossy entry 40 dropped");
+    expect_ing(ids[3], 3, 1, 0, "zero cells at the lossless entry 41 dropped");
+    idle(4);
+    expect_pause(5, 0, 0, "entry 40 not paused by a zero-cell packet");
+    expect_pause(5, 1, 0, "entry 41 not paused by a zero-cell packet");
+    csr_expect(ADDR_PAUSE, 0, "no priority 0 or 1 paused");
+    csr_expect(drops_addr(ING, 8 * 5 + 0), 1, "zero-cell drop counted at entry 40");
+    csr_expect(drops_addr(ING, 8 * 5 + 1), 1, "zero-cell drop counted at entry 41");
+    csr_expect(pool_occ_addr(ING, 0), 20, "pool 0 holds the two minimum charges");
+
+    // Show that one cell still takes the headroom of entry 41
+    spaced_ing(5, 1, 0, 1, ids[4]);
+    expect_ing(ids[4], 2, 0, 1, "one cell at entry 41 to headroom");
+    idle(4);
+    expect_pause(5, 1, 1, "entry 41 paused by its headroom charge");
+    spaced_deq(ing_release(5, 1, 2, 0, 1));
+    release_cells(ING, 5, 0, 0, 0, 10);
+    release_cells(ING, 5, 1, 0, 0, 10);
+    expect_pause(5, 1, 0, "entry 41 resumed after draining");
+    expect_empty("after the zero-cell packets");
   endtask
 
   // Pool checks and incast test
+
+  function automatic int paused_ports(input int group);
+    int count;
+    count = 0;
+    for (int port = 1; port <= 8; port++) count = count + int'(dut_pfc_pause[pause_bit(port, group)]);
+    return count;
+  endfunction
 
   task automatic test_pools();
     longint id;
@@ -1457,8 +1513,14 @@ module afc_tb;
       end
     join
 
-    // One more packet to every paused entry, as a MAC still sending after the pause
+    // Run on until two or more priorities stand paused, since the incast pauses and resumes them in waves
     idle(10);
+    for (int round = 0; round < 40 && paused_ports(3) < 2; round++) begin
+      run_traffic(50);
+      idle(10);
+    end
+
+    // One more packet to every paused entry, as a MAC still sending after the pause
     paused_entries = 0;
     for (int port = 1; port <= 8; port++) begin
       if (dut_pfc_pause[pause_bit(port, 3)]) begin
@@ -1482,6 +1544,87 @@ module afc_tb;
     drain(8000);
     expect_empty("after the incast");
     csr_expect(ADDR_STATUS, 0, "no clamp in the incast");
+
+    test_pool_total();
+  endtask
+
+  // Pool totals over 2^20 - 1 cells: ports 0 to 7 fill pool 0 through their minimum up to the full check,
+  // then port 8 adds shared cells that only the shared check limits
+  task automatic test_pool_total();
+    localparam int FILL = 16383;
+    localparam int TOTAL = 64 * FILL + 640;
+    longint id;
+    longint first;
+    int wrong_ing;
+    int wrong_egr;
+    logic [8:0] seen;
+    logic [7:0] wanted;
+
+    $display("PHASE pool totals past 2^20 - 1 cells in both spaces");
+    core_reset_pulse(4);
+    flush_buffer();
+    while (dut_dec_ready !== 1'b1) tick();
+    set_pool(ING, 0, 20'hFFFFF, 0);
+    set_pool(EGR, 0, 20'hFFFFF, 0);
+    csr_write(ing_prof_addr(0, 0), 20'hFFFFF);
+    csr_write(egr_prof_addr(0, 0), 20'hFFFFF);
+    csr_write(ing_prof_addr(1, 3), 10);
+    csr_write(egr_prof_addr(1, 1), 10);
+    csr_write(profile_index_addr(ING, 8 * 8), 1);
+    csr_write(profile_index_addr(EGR, 8 * 8), 1);
+    for (int port = 0; port < 8; port++) begin
+      csr_write(port_limit_addr(ING, port), 0);
+      csr_write(port_limit_addr(EGR, port), 0);
+    end
+    idle(4);
+
+    // Fill to 16383 packets of 64 cells, the next one fails the full check
+    for (int n = 0; n <= FILL; n++) begin
+      send(1, ing_desc(n % 8, (n / 8) % 8, 0, 16383), 1, egr_desc(n % 8, (n / 8) % 8, 0, 16383, n), 0, 0, id);
+      if (n == 0) first = id;
+    end
+    wait_until(id + 6);
+    wrong_ing = 0;
+    wrong_egr = 0;
+    for (int n = 0; n <= FILL; n++) begin
+      wanted = (n < FILL) ? decision(1, 0, 0, 0, 0) : decision(0, 3, 0, 1, 0);
+      seen = ing_log[int'((first + n) % LOG)];
+      if (seen !== {1'b1, wanted}) wrong_ing = wrong_ing + 1;
+      seen = egr_log[int'((first + n) % LOG)];
+      if (seen[8] !== 1'b1 || seen[6:0] !== wanted[6:0]) wrong_egr = wrong_egr + 1;
+    end
+    check(wrong_ing == 0, $sformatf("%0d ingress decisions of the fill other than minimum and a last drop", wrong_ing));
+    check(wrong_egr == 0, $sformatf("%0d egress decisions of the fill other than minimum and a last drop", wrong_egr));
+    idle(4);
+    csr_expect(pool_occ_addr(ING, 0), 64 * FILL, "ingress pool 0 full to 1048512 cells");
+    csr_expect(pool_occ_addr(EGR, 0), 64 * FILL, "egress pool 0 full to 1048512 cells");
+
+    // Ten shared packets of port 8 take the totals past 2^20 - 1
+    for (int n = 0; n < 10; n++) begin
+      send(1, ing_desc(8, 0, 0, 16383), 1, egr_desc(8, 0, 0, 16383, n), 0, 0, id);
+      expect_ing(id, 1, 0, 0, $sformatf("shared packet %0d of port 8", n));
+
+      // Accept either sample bit, since the congestion point samples some of these
+      seen = egr_log[int'(id % LOG)];
+      wanted = decision(1, 1, 0, 0, 0);
+      check(seen[8] === 1'b1 && seen[6:0] === wanted[6:0],
+            $sformatf("egress shared packet %0d of port 8: decision %h, expected %h", n, seen[7:0], wanted));
+    end
+    idle(6);
+    csr_expect(pool_occ_addr(ING, 0), TOTAL, "ingress pool 0 total in 21 bits");
+    csr_expect(pool_occ_addr(EGR, 0), TOTAL, "egress pool 0 total in 21 bits");
+    csr_expect(pool_shared_addr(ING, 0), 640, "ingress pool 0 shared part");
+    csr_expect(pool_shared_addr(EGR, 0), 640, "egress pool 0 shared part");
+
+    // The full check sees the whole total, so port 0 gets no minimum cells
+    send(1, ing_desc(0, 0, 0, 16383), 1, egr_desc(0, 0, 0, 16383, 0), 0, 0, id);
+    expect_ing(id, 3, 1, 0, "64 cells of port 0 over the full pool dropped");
+    expect_egr(id, 3, 1, 0, "64 egress cells of port 0 over the full pool dropped");
+    idle(6);
+    csr_expect(pool_occ_addr(ING, 0), TOTAL, "ingress pool 0 total unchanged by the drop");
+    csr_expect(pool_occ_addr(EGR, 0), TOTAL, "egress pool 0 total unchanged by the drop");
+    core_reset_pulse(4);
+    while (dut_dec_ready !== 1'b1) tick();
   endtask
 
   // Core reset alone test
@@ -1548,6 +1691,7 @@ module afc_tb;
     fork
       run_traffic(600);
       begin
+        int low_steps;
         repeat (20) @(negedge clk_csr);
         csr_access(1, pool_size_addr(ING, 1), 777, 1, value);
         @(negedge clk_core);
@@ -1555,16 +1699,23 @@ module afc_tb;
         repeat (4) @(negedge clk_core);
         flush_buffer();
         repeat (4) @(negedge clk_csr);
-        check(dut_csr_ack === 1'b0, "acknowledge falls in the core reset");
+        check(dut_csr_ack === 1'b1, "acknowledge stays high in the core reset while the request is held");
         @(negedge clk_core);
         rst_core_n = 1;
-        do @(negedge clk_csr); while (dut_csr_ack !== 1'b1);
+
+        // Hold the request past the end of the reset, watching for a second acknowledge
+        low_steps = 0;
+        repeat (12) begin
+          @(negedge clk_csr);
+          if (dut_csr_ack !== 1'b1) low_steps = low_steps + 1;
+        end
+        check(low_steps == 0, $sformatf("acknowledge of the held write low for %0d cycles after the core reset", low_steps));
         csr_req = 0;
         do @(negedge clk_csr); while (dut_csr_ack !== 1'b0);
       end
     join
     idle(10);
-    csr_expect(pool_size_addr(ING, 1), 777, "held write performed again after the reset");
+    csr_expect(pool_size_addr(ING, 1), 8192, "write performed before the reset is not performed again");
     csr_expect(pool_size_addr(ING, 0), 8192, "other registers at reset values");
     traffic_defaults();
     gen_deq_percent = 60;
@@ -1572,6 +1723,7 @@ module afc_tb;
     drain(4000);
     csr_expect(ADDR_STATUS, 0, "no event after the second reset");
 
+    core_reset_sweep();
     test_scan_hold();
   endtask
 
@@ -1694,6 +1846,295 @@ module afc_tb;
     expect_empty("after the register port reset");
 
     test_csr_reset_access();
+    port_reset_sweep();
+  endtask
+
+  // Reset sweeps on the register port
+
+  localparam int PROGRAM = 6;
+
+  bit          program_write [PROGRAM];
+  logic [11:0] program_address [PROGRAM];
+  logic [31:0] program_data [PROGRAM];
+  logic [31:0] program_expected [PROGRAM];
+  logic [31:0] program_read [PROGRAM];
+  realtime     program_raise [PROGRAM];
+  bit          program_done [PROGRAM];
+  int          program_length;
+
+  task automatic program_clear();
+    program_length = 0;
+  endtask
+
+  task automatic program_insert(input int index, input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [31:0] expected);
+    for (int i = program_length; i > index; i--) begin
+      program_write[i] = program_write[i - 1];
+      program_address[i] = program_address[i - 1];
+      program_data[i] = program_data[i - 1];
+      program_expected[i] = program_expected[i - 1];
+    end
+    program_write[index] = write;
+    program_address[index] = address;
+    program_data[index] = data;
+    program_expected[index] = expected;
+    program_done[index] = 0;
+    program_read[index] = 0;
+    program_length = program_length + 1;
+  endtask
+
+  task automatic program_add(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected);
+    program_insert(program_length, write, address, data, expected);
+  endtask
+
+  // Wait at a falling register port edge until step 0 of the next program, which starts at first_step,
+  // falls in the given phase
+  task automatic wait_phase(input int phase, input int first_step);
+    @(negedge clk_csr);
+    while (int'((csr_cycle + 1 - first_step) % 8) != phase) @(negedge clk_csr);
+  endtask
+
+  // Run the program with a registered host: at each register port edge it samples csr_ack, and its
+  // outputs change after that edge. Here it drives at the falling edges, with each decision taken on
+  // the sample of one step and driven at the next. It lowers csr_req after it sees csr_ack high and
+  // raises the next access after it sees csr_ack low. The first request is driven at step 0. The port
+  // reset pin is low across the edge after step pin_step, and the steps start at -2 or at pin_step if
+  // that is earlier. From step replace_step an outstanding read becomes a read of replace_address, and
+  // an outstanding write waits behind such a read.
+  // Like any synchronous host, it takes a rise of csr_ack while its request is up as the acknowledge of
+  // that request, even in the step that raised it. The port cannot have sampled a request in that step,
+  // so such a rise fails a check, and the host still goes on so that a lost access shows in the reads.
+  task automatic run_program(input int pin_step, input int replace_step, input logic [11:0] replace_address,
+                             input logic [31:0] replace_value);
+    int  current;
+    int  raised_step;
+    bit  requesting;
+    bit  raise_next;
+    bit  lower_next;
+    bit  ack;
+    bit  ack_before;
+    int  step;
+
+    current = 0;
+    raised_step = 0;
+    requesting = 0;
+    raise_next = 0;
+    lower_next = 0;
+    ack_before = 0;
+    for (step = (pin_step < -2) ? pin_step : -2; (current < program_length || requesting || ack_before) && step < 200; step++) begin
+      @(negedge clk_csr);
+
+      // Drive what the host decided at the last step
+      if (lower_next) begin
+        scramble_request();
+        requesting = 0;
+      end
+      if (raise_next) begin
+        csr_we = program_write[current];
+        csr_addr = program_address[current];
+        csr_wdata = program_data[current];
+        csr_req = 1;
+        program_raise[current] = $realtime;
+        raised_step = step;
+        requesting = 1;
+      end
+      lower_next = 0;
+      raise_next = 0;
+
+      // Replace the outstanding access
+      if (step == replace_step && requesting) begin
+        if (program_write[current]) begin
+          program_insert(current, 0, replace_address, 0, replace_value);
+        end else begin
+          program_address[current] = replace_address;
+          program_expected[current] = replace_value;
+        end
+        csr_we = 0;
+        csr_addr = replace_address;
+        program_raise[current] = $realtime;
+        raised_step = step;
+      end
+
+      // Sample the port
+      ack = (dut_csr_ack === 1'b1);
+      if (ack && !ack_before) begin
+        check(!requesting || raised_step < step,
+              $sformatf("csr_ack rises at step %0d, before the port has sampled the request of access %0d", step, current));
+        check(requesting, $sformatf("csr_ack rises at step %0d with no request raised", step));
+        if (requesting) begin
+          program_read[current] = dut_csr_rdata;
+          program_done[current] = 1;
+          current = current + 1;
+          lower_next = 1;
+        end
+      end else if (requesting && step - raised_step >= 40) begin
+        check(0, $sformatf("no acknowledge for access %0d to %h in 40 cycles", current, program_address[current]));
+        current = current + 1;
+        lower_next = 1;
+      end else if (!requesting && !ack && current < program_length && step >= -1) begin
+        raise_next = 1;
+      end
+      ack_before = ack;
+
+      // Drive the port reset pin
+      if (step == pin_step) rst_csr_n = 0;
+      if (step == pin_step + 1) rst_csr_n = 1;
+    end
+    if (requesting) scramble_request();
+    check(current >= program_length && !requesting && !ack_before, $sformatf("host program finished within %0d cycles", step));
+  endtask
+
+  // Check the read data of every access of the program
+  task automatic expect_program(input string what);
+    for (int i = 0; i < program_length; i++) begin
+      check(program_done[i], $sformatf("%s: access %0d to %h acknowledged", what, i, program_address[i]));
+      if (program_done[i])
+        check(program_read[i] === program_expected[i],
+              $sformatf("%s: access %0d, %0s of %h returns %h, expected %h", what, i, program_write[i] ? "write" : "read",
+                        program_address[i], program_read[i], program_expected[i]));
+    end
+  endtask
+
+  // Time of the nth rising core edge strictly after a time, from the recent edges
+  function automatic realtime core_rise_after(input realtime t, input int n);
+    int count;
+    count = 0;
+    for (longint c = core_cycle - 1000; c < core_cycle; c++) begin
+      if (c >= 0 && core_rise[int'(c % 1024)] > t) begin
+        count = count + 1;
+        if (count == n) return core_rise[int'(c % 1024)];
+      end
+    end
+    return 1.0e12;
+  endfunction
+
+  // A register port reset sampled at one edge, with a read of A raised so that the port would register
+  // it from two edges before to three edges after that edge. The host holds its request across the
+  // reset, or in the cycle after the reset acts replaces it with a read of B. It then writes C and reads
+  // C back. Positions -3 to 2 put the pin low across edge position + 1, with the read raised at step 0
+  // for edge 1.
+  task automatic port_reset_sweep();
+    localparam logic [31:0] VALUE_A = 32'h12345;
+    localparam logic [31:0] VALUE_B = 32'h0ABCD;
+    logic [11:0] address_a;
+    logic [11:0] address_b;
+    logic [11:0] address_c;
+    logic [31:0] value_c;
+    int failed;
+    int lost;
+    int sequence_errors;
+
+    $display("PHASE register port reset at one edge around a read, then a write and its read-back");
+    address_a = ing_prof_addr(3, 0);
+    address_b = egr_prof_addr(3, 2);
+    address_c = port_limit_addr(ING, 9);
+    csr_write(address_a, VALUE_A);
+    csr_write(address_b, VALUE_B);
+    csr_write(address_c, 0);
+    failed = 0;
+    lost = 0;
+    for (int index = 0; index < 96; index++) begin
+      int position;
+      bit replace;
+      position = (index / 16) - 3;
+      replace = index[3];
+      value_c = 32'h40000 + 32'h111 * index;
+      sequence_errors = errors;
+      program_clear();
+      program_add(0, address_a, 0, VALUE_A);
+      program_add(1, address_c, value_c, 0);
+      program_add(0, address_c, 0, value_c);
+      wait_phase(index % 8, (position < -2) ? position : -2);
+
+      // Replace the read at the step after the edge where the synchronized reset acts, position + 3
+      run_program(position, replace ? position + 3 : -100, address_b, VALUE_B);
+      expect_program($sformatf("reset pin low across edge %0d, read %0s, phase %0d", position + 1,
+                               replace ? "replaced" : "held", index % 8));
+      if (program_read[program_length - 1] !== value_c) lost = lost + 1;
+      if (errors != sequence_errors) failed = failed + 1;
+    end
+    $display("  writes of C lost: %0d of 96", lost);
+    $display("  sequences with a failed check: %0d of 96", failed);
+    csr_write(address_c, 32'hFFFFF);
+  endtask
+
+  // A core reset of one to eight core edges, its pin falling from the request of a write of A to a few
+  // cycles after its acknowledge. The host raises a write of C as soon as it sees csr_ack low, then reads
+  // both back. A write whose perform edge, the fourth core edge after the edge that registers it, comes
+  // before the first edge in reset is cleared by the reset; any other is performed after it.
+  task automatic core_reset_sweep();
+    logic [11:0] address_a;
+    logic [11:0] address_c;
+    int failed;
+    int cleared_count [2];
+    int lost [2];
+    int repeated [2];
+    int sequence_errors;
+
+    $display("PHASE core reset of one to eight edges around a write, then a second write and both read back");
+    address_a = pool_reserve_addr(ING, 1);
+    address_c = port_limit_addr(EGR, 6);
+    failed = 0;
+    for (int i = 0; i < 2; i++) begin
+      cleared_count[i] = 0;
+      lost[i] = 0;
+      repeated[i] = 0;
+    end
+    for (int index = 0; index < 96; index++) begin
+      int length;
+      int delay;
+      int phase;
+      realtime fall;
+      realtime first_reset_edge;
+      bit cleared [2];
+      logic [31:0] value_a;
+      logic [31:0] value_c;
+
+      // Spread the delays over 0 to 31 core cycles, three sequences at each, with lengths and phases varied
+      delay = index / 3;
+      length = 1 + (5 * index) % 8;
+      phase = (index + index / 8) % 8;
+      value_a = 32'h300 + index;
+      value_c = 32'h500 + index;
+      sequence_errors = errors;
+      program_clear();
+      program_add(1, address_a, value_a, 0);
+      program_add(1, address_c, value_c, 0);
+      program_add(0, address_a, 0, 0);
+      program_add(0, address_c, 0, 0);
+      wait_phase(phase, -2);
+      fall = 0;
+      fork
+        run_program(-100, -100, 0, 0);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (delay + 1) @(negedge clk_core);
+          rst_core_n = 0;
+          fall = $realtime;
+          repeat (length) @(negedge clk_core);
+          rst_core_n = 1;
+        end
+      join
+
+      // Expect each write cleared or kept by when it was performed
+      first_reset_edge = core_rise_after(fall, 3);
+      for (int i = 0; i < 2; i++) begin
+        realtime perform_edge;
+        perform_edge = core_rise_after(program_raise[i] + CSR_HALF_NS, 4);
+        cleared[i] = perform_edge < first_reset_edge;
+        program_expected[2 + i] = cleared[i] ? reset_value(program_address[i]) : program_data[i];
+        if (cleared[i]) cleared_count[i] = cleared_count[i] + 1;
+        if (!cleared[i] && program_read[2 + i] !== program_data[i]) lost[i] = lost[i] + 1;
+        if (cleared[i] && program_read[2 + i] === program_data[i]) repeated[i] = repeated[i] + 1;
+      end
+      expect_program($sformatf("core reset of %0d edges %0d cycles after the request, phase %0d", length, delay, phase));
+      if (errors != sequence_errors) failed = failed + 1;
+      while (dut_dec_ready !== 1'b1) @(negedge clk_csr);
+    end
+    $display("  writes performed before the reset: %0d of A, %0d of C", cleared_count[0], cleared_count[1]);
+    $display("  writes lost: %0d of A, %0d of C; writes performed again after the reset: %0d of A, %0d of C",
+             lost[0], lost[1], repeated[0], repeated[1]);
+    $display("  sequences with a failed check: %0d of 96", failed);
   endtask
 
   // Resets during an outstanding access test
@@ -1743,7 +2184,9 @@ module afc_tb;
   // Drive one access cut by a register port reset, one step a falling register port edge. The request
   // rises at step 0 and the reset pin falls at step lead, which is negative when the pin leads. The
   // port is cleared from step lead + 3 to step lead + length + 2, and the host lowers an abandoned
-  // request in that window.
+  // request in that window. A held request waits for the flush that follows the reset: the flush
+  // ends no earlier than the first edge after the reset, its echo takes three more edges to clear,
+  // and the access then takes three, so its acknowledge is seen at step lead + length + 9 or later.
   task automatic port_reset_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    input int lead, input int length, input bit hold,
                                    output bit acknowledged, output int ack_step, output logic [31:0] read_data);
@@ -1800,8 +2243,8 @@ module afc_tb;
                                      stray_step));
     check(!acknowledged || ack_step > lead, $sformatf("access still outstanding when the reset pin fell, acknowledged at step %0d",
                                                       ack_step));
-    if (hold) check(acknowledged && ack_step >= cleared_last + 3,
-                    $sformatf("held request performed after the register port reset, acknowledged at step %0d", ack_step));
+    if (hold) check(acknowledged && ack_step >= cleared_last + 7,
+                    $sformatf("held request performed after the flush, acknowledged at step %0d", ack_step));
     if (acknowledged && write) check(read_data == 0, $sformatf("read data after an acknowledged write is %h", read_data));
     if (csr_req) scramble_request();
     while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
@@ -2823,6 +3266,30 @@ module afc_tb;
       check(found == 1, "a record after the drain");
     end
     csr_expect(ADDR_STATUS, 0, "no event in the congestion cases");
+
+    // Count every queue down to 24 cells, then sample the queues of each port in turn, starting at a
+    // queue that differs from port to port and from round to round. Each sample reloads its own
+    // countdown alone, so every 24-cell packet is sampled.
+    $display("PHASE a sample reloads the countdown of its own queue only");
+    for (int round = 0; round < 2; round++) begin
+      longint sample_ids [128];
+      core_reset_pulse(4);
+      while (dut_dec_ready !== 1'b1) tick();
+      set_pool(EGR, 0, 20'hFFFFF, 0);
+      idle(4);
+      for (int n = 0; n < 9; n++)
+        for (int queue = 0; queue < 128; queue++) send_egr(queue / 8, queue % 8, 0, 16383, queue, id);
+      idle(8);
+      for (int turn = 0; turn < 8; turn++)
+        for (int port = 0; port < 16; port++)
+          send_egr(port, (port + 4 * round + turn) % 8, 0, 6144, turn, sample_ids[16 * turn + port]);
+      for (int turn = 0; turn < 8; turn++)
+        for (int port = 0; port < 16; port++)
+          expect_egr(sample_ids[16 * turn + port], 1, 0, 1,
+                     $sformatf("round %0d, port %0d queue %0d sampled at its turn %0d", round, port, (port + 4 * round + turn) % 8, turn));
+    end
+    core_reset_pulse(4);
+    while (dut_dec_ready !== 1'b1) tick();
   endtask
 
   // Packets refused by one space test
