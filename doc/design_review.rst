@@ -339,11 +339,11 @@ completed the next access, and a core reset of a few edges made the core
 perform an acknowledged access again, so that in both cases a later write
 was acknowledged and lost. The port now completes each access by a request
 phase that the core returns, and a port reset starts a flush that the core
-echoes. A reader who had only the interface guide (Register port, Resets,
-Requests that meet) and the specification (Clocks, resets and modes) worked
-resets of each domain at each position around an access, overlapping
-resets, a second reset in a flush, slow and fast clock ratios and power-up
-through it. Every fault was a behaviour that the guide left open or stated
+echoes. The review took only the interface guide (Register port, Resets, Requests
+that meet) and the specification (Clocks, resets and modes), and worked
+through resets of each domain at each position around an access,
+overlapping resets, a second reset in a flush, slow and fast clock ratios
+and power-up. Every fault was a behaviour that the guide left open or stated
 too broadly, and each fix is a sentence of the guide.
 
 .. list-table::
@@ -354,7 +354,7 @@ too broadly, and each fix is a sentence of the guide.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Exercised by
    * - P1
      - If a core reset cleared the synchronizers of the request phase and
        the flush, a core reset with the port idle would make the core see a
@@ -364,7 +364,8 @@ too broadly, and each fix is a sentence of the guide.
      - The guide states that the port's synchronizers, the flush echo and
        the completed phase are not reset by the core reset, and that the
        core follows the flush in reset.
-     - ``core_reset``, ``csr_reset``
+     - ``core_reset``: core resets of 1 to 8 edges before and after an
+       access completes, with the next write read back
    * - P2
      - If a port reset cleared the held address and data, the core could
        copy them while they changed, within one core period of the reset,
@@ -372,7 +373,7 @@ too broadly, and each fix is a sentence of the guide.
      - serious
      - The guide states that the held address, data and write enable are
        not reset and change only when a request is taken.
-     - ``csr_reset``
+     - Not simulated. The held registers have no reset in the RTL.
    * - P3
      - At power-up with random contents, a core reset released before the
        port's flush reaches the core lets the core perform the random held
@@ -393,13 +394,15 @@ too broadly, and each fix is a sentence of the guide.
        new access, and that an access whose request falls before its
        acknowledge is performed without one, the next request waiting for
        its phase.
-     - ``csr_reset``
+     - ``csr_reset``: requests held across a port reset and requests
+       abandoned in it. A request lowered after the flush and before its
+       acknowledge is not simulated.
    * - P5
      - With a core reset just after the core echoed a flush, a reading in
        which the reset cleared the echo let the port end the flush early.
      - minor
      - Covered by the fix of P1: the flush path is outside the core reset.
-     - ``core_reset``
+     - Not simulated. No run resets the core just after a port reset.
    * - P6
      - A reset pulse that no edge of its clock samples has no effect, which
        the claim of reset pulses of any width did not say.
@@ -413,4 +416,5 @@ too broadly, and each fix is a sentence of the guide.
      - minor
      - The guide states it and tells the host to read such a register back
        instead of holding the write across a port reset.
-     - ``csr_reset``
+     - Not simulated. No run checks for a second performance of a held
+       write.
