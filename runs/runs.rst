@@ -543,6 +543,94 @@ Cells are standard cells without taps and fill.
      - +4.7 (FF, extracted)
      - 207
      - 0 router markers
+   * - place-15
+     - 726babc (repaired RTL), make route-global in a clean clone
+     - placed
+     - 76,225
+     - not kept
+     - not kept
+     - -65.6
+     - not kept
+     - not kept
+     - not read
+     - not run
+   * - cts-15
+     - place-15
+     - clock tree, repaired; stopped in the global route's repair
+     - 76,225
+     - 91,574
+     - not kept
+     - -67.3
+     - -26,200
+     - -8.4 (FF)
+     - 338 (first global pass)
+     - not run
+   * - place-16
+     - aa03c45 (21-bit total checked at 20-bit depth), make route-global in a clean clone
+     - placed
+     - 76,534
+     - 81,184
+     - 13,168
+     - +6.1
+     - 0
+     - +9.6 (ideal)
+     - not read
+     - not run
+   * - cts-16
+     - place-16
+     - clock tree, repaired
+     - 76,534
+     - 89,319
+     - 14,590
+     - +2.8
+     - 0
+     - -16.2 (FF)
+     - 1,377 (first global pass, 560 markers); stopped in the repair (route-18)
+     - not run
+   * - place-17
+     - a3ce0ce (smallest-die floorplan, 214.272 x 133.920 um), make route-global on place-16's synthesis
+     - placed
+     - 76,534
+     - 81,067
+     - 13,157
+     - +16.7
+     - 0
+     - +9.6 (ideal)
+     - not read
+     - not run
+   * - cts-17
+     - place-17
+     - clock tree, repaired
+     - 76,534
+     - 89,160
+     - 14,570
+     - -6.3
+     - -43.4
+     - -2.6 (FF)
+     - 1,731 (first global pass, 768 markers, route-19)
+     - not run
+   * - place-18 (trial)
+     - f77f9cb (place-17 and a third partial blockage, x 78 to 118, y 40 to 100 um, at 70%)
+     - placed
+     - 76,534
+     - 81,087
+     - 13,165
+     - +13.3
+     - 0
+     - +9.2 (ideal)
+     - not read
+     - not run
+   * - cts-18 (trial)
+     - place-18
+     - clock tree, repaired; stopped in the global route's repair
+     - 76,534
+     - 89,091
+     - 14,607
+     - -11.0
+     - -175.2
+     - -7.3 (FF)
+     - 1,830 (first global pass, 725 markers)
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

@@ -18,48 +18,48 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-signoff-23 is the run of record: `make signoff SIGNOFF_ARGS=--record` at
-0a030cd, whose power grid runs M6 and M7 straps at 10.8 um and whose scan
-chains are ordered by nearest neighbour and 2-opt. Its build took the
-synthesis, floorplan and pins of signoff-21 (a fresh clone of 0f74e37 with
-an empty build folder) with their stamps, since the inputs of those stages
-are the same, and ran every later stage: the power grid to the global
-route by `make route-global`, then the detailed route, the finish, the
-ECO, the hand-off set, every own check and `signoff run` whole in one
-invocation of 3 h 05 min (peak memory 38.1 GB). It reads **SIGNOFF PASS
-afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record**, and every own check of `make signoff` passes, the
-hand-off set check among them. The branch was merged into main after the
-run. The commits after it change documents, records and one comment in
-`flow/pdn.tcl` (no command); a clean checkout of this README's commit was
-not run again. The figures below come from signoff-23 unless a row names
-another run.
+The RTL at aa03c45 mends three faults of the signed-off RTL (see RTL
+freeze) and is **not signed off**. Its bench, coverage and mutants pass
+(511a3e3), and `.ci/run` passed in 11 min 42 s from a clean clone of
+dff02a7 with an empty HOME. Its layout is route-19: `make route-global` at
+a3ce0ce in a clean clone, whose floorplan now takes the smallest 1.6:1 die
+that holds the core at 54% (214.272 x 133.920 um, 28,695.3 um2), then
+`make signoff SIGNOFF_ARGS=--record` on the same build (signoff-24). The
+first global route pass of route-19 overflows by 1,731 with 768 markers,
+against 207 in signoff-23, in a column 20 um wide in the middle of the
+core: the drop counters of both spaces spread over the whole core width in
+every placement of this RTL, so both broadcasts of increments cross the
+middle (`runs/route.rst`, route-18 and route-19). The global route's two
+repair rounds ended at -12.6 ps at SS and +5.0 ps hold at FF, and the
+detailed route of that database started at 22:28. A trial third blockage
+over the hot window moved the column east instead of removing it.
 
-The design is **signed off** at 0a030cd. The records are in
-`runs/signoff.rst`, the ECO and the route in `runs/route.rst`, and the
-figures in `runs/signoff.csv`. signoff-21 and signoff-22, on the grid
-before (M6 at 5.4 um, M7 at 21.6 um), also read SIGNOFF PASS.
+signoff-23 (`make signoff SIGNOFF_ARGS=--record` at 0a030cd) signed off
+the RTL before the repairs, and release 1.2 is that design, so it carries
+the three faults. It read **SIGNOFF PASS afc_engine: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record**, with every
+own check of `make signoff` passing. The table gives its figures where a
+row names it; those rows are not figures of the repaired RTL. The records
+are in `runs/signoff.rst`, the ECO and the routes in `runs/route.rst`, and
+the figures in `runs/signoff.csv`.
 
-What is open is listed under Open items and in `signoff/pending`: the
-global route's overflow, which sign-off does not judge as a failure, the
-drop-counter clock leaves that only the ECO mends, the router's stops in
-the ECO, and a few weaknesses of the flow and the tests.
+What is open is listed under Open items and in `signoff/pending`.
 
 The RTL, the reference model, the testbench, the constraints and every
 layout stage are complete at full size, and the RTL is frozen. The register
 files stand in one row of four facing pairs along the north edge, the scan
 chains are ordered by clock leaf and wire after the tree, every stage
 estimates wires with the values fitted to an earlier extraction, and global
-placement holds sites back over the ingress drop counters and at the foot
-of the ingress wall. The ECO on the routed database swaps flavours for
+placement holds sites back at two windows where the drop counters crowded
+in earlier placements. The ECO on the routed database swaps flavours for
 hold, splits the slow drop-counter clock leaves under new buffers, and puts
 delay buffers on every hold endpoint below 5 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-23, 0a030cd |
-| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 1acc437 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% lines, 100% branches, every mutant and control mutant caught | signoff-23, 0a030cd; 1acc437 at freeze |
+| Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 511a3e3 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | `--only lock,design,bench,coverage,mutants` at 511a3e3 (RTL of aa03c45); CI on dff02a7 |
 | Setup at SS with OCV | no negative slack | +14.9 ps in func at SS (TT +287.7 ps, FF +416.0 ps); shift +720.3 ps at SS (TT +835.9, FF +897.7) | signoff-23, 0a030cd |
 | Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
 | Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
@@ -76,8 +76,8 @@ delay buffers on every hold endpoint below 5 ps.
 | Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-23, 0a030cd |
 | Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-23, 0a030cd |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.656 x 134.160 um die, 28,798.2 um2, 54.0%; floorplan check passes | signoff-23, 0a030cd |
-| Size | about 75,700 synthesized cells (the specification's corrected figure) | 75,655 synthesized, 91,290 final, at `N_PROFILES` = 4 | signoff-23, 0a030cd |
+| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.272 x 133.920 um die, 28,695.3 um2, 54.0% (repaired RTL); signoff-23 had 214.656 x 134.160 um, 28,798.2 um2 | place-17, a3ce0ce; signoff-23, 0a030cd |
+| Size | about 75,700 synthesized cells (the specification's corrected figure) | 76,534 synthesized at `N_PROFILES` = 4 (repaired RTL); signoff-23 had 75,655 synthesized, 91,290 final | place-17, a3ce0ce; signoff-23, 0a030cd |
 
 ## Release
 
@@ -91,33 +91,61 @@ per mode, the scan chain order and the cell list) is described in
 `doc/integration.rst`. The pending list names one open item, the global
 route's overflow.
 
+Release 1.2 carries the three faults that aa03c45 mends (RTL freeze). No
+release of the repaired RTL has been made, since it is not signed off.
+
 Release 1.1 (tag `v1.1`, signoff-22) and release 1.0 (tag `v1.0`,
 signoff-21) are the grid before, with the same verdicts. Release 1.0's
 hand-off set lacks the scan chain order.
 
 ## RTL freeze
 
-The RTL is frozen at commit ffec50e, the last commit that changed `rtl/`.
-At freeze the bench, coverage and mutants passed with 100% of lines and
-branches covered (`signoff --only lock,design,bench,coverage` at 1acc437)
-and 30 of 30 mutants and 20 of 20 control mutants caught (`--only mutants`
-on the same testbench). From here on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message, and CI
-checks coverage on every landing.
+The RTL is frozen at commit aa03c45, the last commit that changed `rtl/`.
+The freeze of ffec50e was opened once for three faults, each shown by a
+bench run that fails on the RTL before and passes after (511a3e3): an
+acknowledge of the register port that belonged to another access after a
+short reset of either domain, a zero-cell ingress packet that took the
+headroom step and paused its priority, and a pool total that wrapped to
+zero past 2^20 - 1 cells. At aa03c45 with the bench of 511a3e3, `signoff
+run --only lock,design,bench,coverage,mutants` passes with 100% of 714
+lines and 255 branches covered, 30 of 30 mutants and 20 of 20 control
+mutants caught, and 16.2 s of simulation in the twelve runs. From here on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message, and CI checks coverage on every landing.
 
 ## Open items
 
-`signoff/pending` holds the one item that the specification's targets leave
-open although sign-off passes: the global route's overflow. The rest are
-weaknesses of the flow and the tests, listed here.
+`signoff/pending` holds the item that the specification's targets leave
+open, the global route's overflow. The repaired RTL has no sign-off run
+yet. The rest are weaknesses of the flow and the tests, listed here.
 
-- The global route overflows on the horizontal layers: 207 in its first
-  pass and 269 on the repaired database (route-17), mostly M4 and M6,
-  while M7 carries 2.4% of its capacity. The detailed route ends clean.
-  Moving the M6 and M7 straps to 10.8 um halved the first pass's overflow
-  (422 in route-16), and three grid trials before it and two partial
-  blockages in placement lowered it too (`runs/route.rst`). The markers
-  left sit at the ingress drop counters and the foot of the ingress wall.
+- The repaired RTL's global route overflows by 1,731 in its first pass
+  (route-19, 768 markers), and by 1,377 and 1,830 in route-18 and the
+  trial beside route-19, against 207 in signoff-23 (route-17). In every
+  placement of this RTL the drop-counter flops of both spaces spread over
+  the whole core width at y 40 to 120 um, where route-17's placement kept
+  the ingress counters west and the egress ones east, so both spaces'
+  buffered broadcasts of increments cross the middle. The two partial
+  blockages of placement, set where the counters crowded before, hold no
+  marker now, and a third over route-18's hot window moved the column east
+  (`runs/route.rst`). Keeping each space's counters on its own side is not
+  tried. Before this RTL, moving the M6 and M7 straps to 10.8 um halved the
+  first pass's overflow (422 in route-16 to 207 in route-17).
+- The register-port handshake is simulated at 875 and 200 MHz only. The
+  specification lets either clock run at any frequency up to those at any
+  ratio, and the repaired port's phase handshake holds at any ratio by its
+  design, but no bench run shows it at another ratio.
+- On the RTL before the repairs the bench's Case A (a port reset sampled at
+  one edge around a read, then a write read back) loses the write in 16 of
+  96 sequences, all at one reset position, where the fault report counted
+  35 to 44 of 96. Other positions and core periods in a scratch bench did
+  not reach that count, so the report's host or clocks differ from the
+  bench's in a way that is not known.
+- The reference model's register port follows the interface guide, whose
+  wording maps onto the RTL's phase, flush and echo registers one for one,
+  so a fault that the guide and the RTL share would pass the comparison.
+  Three cases of the repaired port's review are not simulated (the design
+  review lists them).
 - The drop-counter clock leaves are mended only by the ECO on the routed
   database (eco-22: one leaf, 3 new clock buffers; eco-21 on the grid
   before: 8 leaves, 21 buffers). Each of the 256 entry gates drives 33
@@ -137,7 +165,7 @@ weaknesses of the flow and the tests, listed here.
   and the router's pin access finds access points for every pin, so the
   cause is not the ECO's cells; it was not found (`runs/route.rst`). A
   fifth stop would end the stage.
-- Hold at FF has +4.7 ps in sign-off (signoff-23), on the scan input of
+- Hold at FF had +4.7 ps in sign-off (signoff-23), on the scan input of
   `u_stats.g_space[0].g_entry[59].value[2]`. The ECO's own extraction read
   the same, but its last pass stops when no slack is negative, so the
   endpoints between 0 and 5 ps that remain then get no delay buffer.
@@ -145,8 +173,9 @@ weaknesses of the flow and the tests, listed here.
   20.6 of its 25.5 minutes. Its globally placed database serves the
   structural checks only and is not the placement of the flow
   (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
-  e3a2eec and in 6 min 55 s on a clean clone of fada9eb (the new grid),
-  each with an empty HOME.
+  e3a2eec, in 6 min 55 s on a clean clone of fada9eb (the new grid) and in
+  11 min 42 s on a clean clone of dff02a7 (the repaired RTL, beside a
+  global route of 8 threads), each with an empty HOME.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
@@ -174,8 +203,9 @@ weaknesses of the flow and the tests, listed here.
   at `N_PROFILES` = 8. The specification (Sizes and margins) now gives
   about 75,700 synthesized cells at `N_PROFILES` = 4, the nearest setting,
   because the approved list keeps no multiplexer and no complex gate below
-  x1. The die meets the outline goal by 1.8 um2; about eleven more scan
-  flops would step it past 28,800 um2.
+  x1. The repaired RTL's die meets the outline goal by 104.7 um2; about 33
+  more scan flops would step it to the next height, which still meets it,
+  and about 106 to the one after, which breaks it.
 - The static IR figures rest on the sign-off command's resistances for M8
   and M9, which the platform does not give; the grid trials in
   `runs/route.rst` set them like M7's.
