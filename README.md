@@ -19,20 +19,23 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The RTL at aa03c45 mends three faults of the signed-off RTL (see RTL
-freeze) and is **not signed off**. Its bench, coverage and mutants pass
-(511a3e3), and `.ci/run` passed in 11 min 42 s from a clean clone of
-dff02a7 with an empty HOME. Its layout is route-19: `make route-global` at
-a3ce0ce in a clean clone, whose floorplan now takes the smallest 1.6:1 die
-that holds the core at 54% (214.272 x 133.920 um, 28,695.3 um2), then
-`make signoff SIGNOFF_ARGS=--record` on the same build (signoff-24). The
-first global route pass of route-19 overflows by 1,731 with 768 markers,
-against 207 in signoff-23, in a column 20 um wide in the middle of the
-core: the drop counters of both spaces spread over the whole core width in
-every placement of this RTL, so both broadcasts of increments cross the
-middle (`runs/route.rst`, route-18 and route-19). The global route's two
-repair rounds ended at -12.6 ps at SS and +5.0 ps hold at FF, and the
-detailed route of that database started at 22:28. A trial third blockage
-over the hot window moved the column east instead of removing it.
+freeze) and is **not signed off**: its layout has no routed database. Its
+bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 11 min
+42 s from a clean clone of dff02a7 with an empty HOME. Its latest layout is
+route-19: `make route-global` at a3ce0ce in a clean clone, whose floorplan
+now takes the smallest 1.6:1 die that holds the core at 54% (214.272 x
+133.920 um, 28,695.3 um2), then `make signoff SIGNOFF_ARGS=--record` on the
+same build. The first global route pass of route-19 overflows by 1,731 with
+768 markers, against 207 in signoff-23, in a column 20 um wide in the
+middle of the core. In every placement of this RTL the drop counters of
+the two spaces lie in two bands across the core instead of side by side,
+so both broadcasts of increments cross the middle (`runs/route.rst`,
+route-18 and route-19, and `runs/route19_counters.png`). The global
+route's two repair rounds ended at -12.6 ps at SS and +5.0 ps hold at FF.
+The detailed route fell from 69,112 markers to 3,412 in eight iterations,
+as slowly as route-9's, which ended with 1,523, and it was stopped there
+with the rest of `make signoff`. A trial third blockage over the hot window
+moved the column east instead of removing it.
 
 signoff-23 (`make signoff SIGNOFF_ARGS=--record` at 0a030cd) signed off
 the RTL before the repairs, and release 1.2 is that design, so it carries
@@ -239,6 +242,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/route_trial.tcl` | the first pass of the route-global stage alone on any database, with the overflow markers counted by 20 um bin and in a window (errors on a missing database, a bad window or a missing report, seen) |
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
 | `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of the layout pictures in `runs/` |
+| `scripts/counter_map.tcl`, `scripts/counter_map.py` | cell centres of a placed database with each space's drop-counter flops marked, and their map as a PNG with the global route's overflow markers (`runs/route19_counters.png`) |
 | `scripts/chain_order_dump.tcl`, `scripts/chain_order_trial.py` | scan flops of a chain order with their locations and clock nets, and the chain wire and clock net changes of other orders of the same chains (trial, `runs/cts.rst`) |
 | `scripts/check_handoff.py`, `scripts/test_check_handoff.sh` | the hand-off set check that `make views` and `make signoff` run, and its test on stand-in sets (CI) |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
