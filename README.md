@@ -27,7 +27,8 @@ now takes the smallest 1.6:1 die that holds the core at 54% (214.272 x
 133.920 um, 28,695.3 um2), then `make signoff SIGNOFF_ARGS=--record` on the
 same build. The first global route pass of route-19 overflows by 1,731 with
 768 markers, against 207 in signoff-23, in a column 20 um wide in the
-middle of the core. In every placement of this RTL the drop counters of
+middle of the core. In every timing-driven placement of this RTL the drop
+counters of
 the two spaces lie in two bands across the core instead of side by side,
 so both broadcasts of increments cross the middle (`runs/route.rst`,
 route-18 and route-19, and `runs/route19_counters.png`). The global
@@ -60,14 +61,14 @@ delay buffers on every hold endpoint below 5 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-23, 0a030cd |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | workload run at 511a3e3 (RTL of aa03c45); signoff-23, 0a030cd |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 511a3e3 |
 | Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | `--only lock,design,bench,coverage,mutants` at 511a3e3 (RTL of aa03c45); CI on dff02a7 |
 | Setup at SS with OCV | no negative slack | +14.9 ps in func at SS (TT +287.7 ps, FF +416.0 ps); shift +720.3 ps at SS (TT +835.9, FF +897.7) | signoff-23, 0a030cd |
 | Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
 | Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
 | Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 19.0 ps at SS (clk_core) | signoff-23, 0a030cd |
-| Routing | no overflow, no marker | 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | signoff-23, 0a030cd; route-17 |
+| Routing | no overflow, no marker | repaired RTL: 1,731 overflow at the first global pass, 3,412 router markers when the detailed route was stopped after iteration 7 (route-19); before the repairs: 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | route-19, a3ce0ce; signoff-23, 0a030cd; route-17 |
 | DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 59,114 markers in 16 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-23, 0a030cd |
 | Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-23, 0a030cd |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 12.6% of final cells | own checks of signoff-23, 0a030cd |
