@@ -28,9 +28,8 @@ now takes the smallest 1.6:1 die that holds the core at 54% (214.272 x
 same build. The first global route pass of route-19 overflows by 1,731 with
 768 markers, against 207 in signoff-23, in a column 20 um wide in the
 middle of the core. In every timing-driven placement of this RTL the drop
-counters of
-the two spaces lie in two bands across the core instead of side by side,
-so both broadcasts of increments cross the middle (`runs/route.rst`,
+counters of the two spaces lie in two bands across the core instead of side
+by side, so both broadcasts of increments cross the middle (`runs/route.rst`,
 route-18 and route-19, and `runs/route19_counters.png`). The global
 route's two repair rounds ended at -12.6 ps at SS and +5.0 ps hold at FF.
 The detailed route fell from 69,112 markers to 3,412 in eight iterations,
