@@ -631,6 +631,17 @@ Cells are standard cells without taps and fill.
      - -7.3 (FF)
      - 1,830 (first global pass, 725 markers)
      - not run
+   * - place-19 (trial)
+     - 280b19d (place-17's flow with global placement driven by routability alone)
+     - placed; stopped after placement, whose counters formed the same bands
+     - 76,534
+     - 80,382
+     - 13,294
+     - -12.5
+     - -411.9
+     - not read
+     - not read
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

@@ -243,6 +243,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
 | `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of the layout pictures in `runs/` |
 | `scripts/counter_map.tcl`, `scripts/counter_map.py` | cell centres of a placed database with each space's drop-counter flops marked, and their map as a PNG with the global route's overflow markers (`runs/route19_counters.png`) |
+| `scripts/blockage_trial.tcl` | global placement alone, by wire length, with or without the flow's two partial blockages, on a scan database (trial, `runs/route.rst`) |
 | `scripts/chain_order_dump.tcl`, `scripts/chain_order_trial.py` | scan flops of a chain order with their locations and clock nets, and the chain wire and clock net changes of other orders of the same chains (trial, `runs/cts.rst`) |
 | `scripts/check_handoff.py`, `scripts/test_check_handoff.sh` | the hand-off set check that `make views` and `make signoff` run, and its test on stand-in sets (CI) |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
