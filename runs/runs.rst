@@ -642,6 +642,17 @@ Cells are standard cells without taps and fill.
      - not read
      - not read
      - not run
+   * - place-20 (trial)
+     - 5448ad5 (place-17's flow without the two partial blockages)
+     - placed; clock tree and global route running when recorded
+     - 76,534
+     - 80,624
+     - 13,115
+     - +8.0
+     - 0
+     - not read
+     - not read
+     - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of

@@ -27,15 +27,20 @@ now takes the smallest 1.6:1 die that holds the core at 54% (214.272 x
 133.920 um, 28,695.3 um2), then `make signoff SIGNOFF_ARGS=--record` on the
 same build. The first global route pass of route-19 overflows by 1,731 with
 768 markers, against 207 in signoff-23, in a column 20 um wide in the
-middle of the core. In every timing-driven placement of this RTL the drop
+middle of the core. In every placement of this RTL by the flow the drop
 counters of the two spaces lie in two bands across the core instead of side
-by side, so both broadcasts of increments cross the middle (`runs/route.rst`,
-route-18 and route-19, and `runs/route19_counters.png`). The global
-route's two repair rounds ended at -12.6 ps at SS and +5.0 ps hold at FF.
-The detailed route fell from 69,112 markers to 3,412 in eight iterations,
-as slowly as route-9's, which ended with 1,523, and it was stopped there
-with the rest of `make signoff`. A trial third blockage over the hot window
-moved the column east instead of removing it.
+by side, so both broadcasts of increments cross the middle
+(`runs/route19_counters.png`). The global route's two repair rounds ended
+at -12.6 ps at SS and +5.0 ps hold at FF. The detailed route fell from
+69,112 markers to 3,412 in eight iterations, as slowly as route-9's, which
+ended with 1,523, and it was stopped there with the rest of `make signoff`.
+Placement trials then found the cause: the flow's two partial blockages,
+set where the counters crowded in earlier placements, push the ingress
+counters east and the egress ones up into those bands, and the same
+placement without them keeps each space's counters on its own side
+(`runs/route.rst`, Placement trials). The flow without the blockages
+(trial 5448ad5, not merged) placed the counters side by side at +8.0 ps
+(place-20); its clock tree and global route had not ended at this commit.
 
 signoff-23 (`make signoff SIGNOFF_ARGS=--record` at 0a030cd) signed off
 the RTL before the repairs, and release 1.2 is that design, so it carries
@@ -125,15 +130,17 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
 - The repaired RTL's global route overflows by 1,731 in its first pass
   (route-19, 768 markers), and by 1,377 and 1,830 in route-18 and the
   trial beside route-19, against 207 in signoff-23 (route-17). In every
-  placement of this RTL the drop-counter flops of both spaces spread over
-  the whole core width at y 40 to 120 um, where route-17's placement kept
-  the ingress counters west and the egress ones east, so both spaces'
-  buffered broadcasts of increments cross the middle. The two partial
-  blockages of placement, set where the counters crowded before, hold no
-  marker now, and a third over route-18's hot window moved the column east
-  (`runs/route.rst`). Keeping each space's counters on its own side is not
-  tried. Before this RTL, moving the M6 and M7 straps to 10.8 um halved the
-  first pass's overflow (422 in route-16 to 207 in route-17).
+  placement of this RTL by the flow the drop-counter flops of both spaces
+  lie in two bands across the core, where route-17's placement kept the
+  ingress counters west and the egress ones east, so both spaces' buffered
+  broadcasts of increments cross the middle. Wire-length placements with
+  and without the flow's two partial blockages show that the blockages
+  push the counters into the bands, and a third blockage over route-18's
+  hot window moved the column east (`runs/route.rst`). A layout without
+  the blockages (trial 5448ad5, place-20) keeps the counters side by side
+  at placement; whether it routes is not known yet. Before this RTL, moving
+  the M6 and M7 straps to 10.8 um halved the first pass's overflow (422 in
+  route-16 to 207 in route-17).
 - The register-port handshake is simulated at 875 and 200 MHz only. The
   specification lets either clock run at any frequency up to those at any
   ratio, and the repaired port's phase handshake holds at any ratio by its
