@@ -642,9 +642,9 @@ Cells are standard cells without taps and fill.
      - not read
      - not read
      - not run
-   * - place-20 (trial)
-     - 5448ad5 (place-17's flow without the two partial blockages)
-     - placed; clock tree and global route running when recorded
+   * - place-20
+     - 5448ad5, the flow of da530b5 (place-17's flow without the two partial blockages), make route-global on place-16's synthesis
+     - placed
      - 76,534
      - 80,624
      - 13,115
@@ -652,6 +652,17 @@ Cells are standard cells without taps and fill.
      - 0
      - not read
      - not read
+     - not run
+   * - cts-20
+     - place-20
+     - clock tree, repaired
+     - 76,534
+     - 88,288
+     - 14,441
+     - -6.1
+     - -63.7
+     - -6.1 (FF)
+     - 171 (first global pass, 22 markers, route-20)
      - not run
 
 place-5 and place-6 ran the scan and placement stages as they stood

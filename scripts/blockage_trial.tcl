@@ -1,4 +1,4 @@
-# Global placement alone, with or without the partial blockages of the flow
+# Global placement alone, with or without the former partial blockages
 # Usage: DATABASE=build/flow/results/2_4_scan.odb OUT=trial.odb DENSITY=0.74 BLOCKAGES=1 openroad -exit -no_init
 # -threads 7 scripts/blockage_trial.tcl. Placement is driven by wire length alone, without the timing- and
 # routability-driven modes, so it takes minutes; scripts/counter_map.tcl then maps the drop counters.
@@ -15,7 +15,7 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Add the two windows of flow/global_place.tcl at the same densities
+# Add the two windows that global placement held back before da530b5
 if {$::env(BLOCKAGES)} {
     foreach {box max_density} {{10.0 40.0 50.0 80.0} 70.0 {48.0 55.0 80.0 95.0} 65.0} {
         lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1

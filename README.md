@@ -19,28 +19,28 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The RTL at aa03c45 mends three faults of the signed-off RTL (see RTL
-freeze) and is **not signed off**: its layout has no routed database. Its
-bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 11 min
-42 s from a clean clone of dff02a7 with an empty HOME. Its latest layout is
-route-19: `make route-global` at a3ce0ce in a clean clone, whose floorplan
-now takes the smallest 1.6:1 die that holds the core at 54% (214.272 x
-133.920 um, 28,695.3 um2), then `make signoff SIGNOFF_ARGS=--record` on the
-same build. The first global route pass of route-19 overflows by 1,731 with
-768 markers, against 207 in signoff-23, in a column 20 um wide in the
-middle of the core. In every placement of this RTL by the flow the drop
-counters of the two spaces lie in two bands across the core instead of side
-by side, so both broadcasts of increments cross the middle
-(`runs/route19_counters.png`). The global route's two repair rounds ended
-at -12.6 ps at SS and +5.0 ps hold at FF. The detailed route fell from
-69,112 markers to 3,412 in eight iterations, as slowly as route-9's, which
-ended with 1,523, and it was stopped there with the rest of `make signoff`.
-Placement trials then found the cause: the flow's two partial blockages,
-set where the counters crowded in earlier placements, push the ingress
-counters east and the egress ones up into those bands, and the same
-placement without them keeps each space's counters on its own side
-(`runs/route.rst`, Placement trials). The flow without the blockages
-(trial 5448ad5, not merged) placed the counters side by side at +8.0 ps
-(place-20); its clock tree and global route had not ended at this commit.
+freeze) and is **not signed off**: its layout has no routed database yet.
+Its bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 11
+min 42 s from a clean clone of dff02a7 with an empty HOME.
+
+Its layout is route-20: `make route-global` with the flow of da530b5 (run
+as trial 5448ad5, whose placement script da530b5 took unchanged) on the
+synthesis of aa03c45. The floorplan takes the smallest 1.6:1 die that
+holds the core at 54% (214.272 x 133.920 um, 28,695.3 um2), and global
+placement no longer holds sites back. The first global route pass
+overflows by 171 with 22 markers (signoff-23: 207 and 65), with the tree
+at -6.1 ps at SS after repair. Its repair rounds and detailed route were
+running at this commit, and the ECO, the hand-off set and `make signoff`
+have not run on it.
+
+The layouts before it overflowed by 1,377 to 1,830 (route-18, route-19 and
+a trial), because the two partial blockages that earlier placements had
+needed pushed the two spaces' drop counters into bands across the core,
+whose broadcasts crossed its middle (`runs/route19_counters.png`).
+Wire-length placements with and without the blockages showed the cause
+(`runs/route.rst`, Placement trials). route-19's detailed route fell from
+69,112 markers to 3,412 in eight iterations, as slowly as route-9's, and
+was stopped there.
 
 signoff-23 (`make signoff SIGNOFF_ARGS=--record` at 0a030cd) signed off
 the RTL before the repairs, and release 1.2 is that design, so it carries
@@ -57,9 +57,7 @@ The RTL, the reference model, the testbench, the constraints and every
 layout stage are complete at full size, and the RTL is frozen. The register
 files stand in one row of four facing pairs along the north edge, the scan
 chains are ordered by clock leaf and wire after the tree, every stage
-estimates wires with the values fitted to an earlier extraction, and global
-placement holds sites back at two windows where the drop counters crowded
-in earlier placements. The ECO on the routed database swaps flavours for
+estimates wires with the values fitted to an earlier extraction. The ECO on the routed database swaps flavours for
 hold, splits the slow drop-counter clock leaves under new buffers, and puts
 delay buffers on every hold endpoint below 5 ps.
 
@@ -72,7 +70,7 @@ delay buffers on every hold endpoint below 5 ps.
 | Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
 | Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
 | Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 19.0 ps at SS (clk_core) | signoff-23, 0a030cd |
-| Routing | no overflow, no marker | repaired RTL: 1,731 overflow at the first global pass, 3,412 router markers when the detailed route was stopped after iteration 7 (route-19); before the repairs: 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | route-19, a3ce0ce; signoff-23, 0a030cd; route-17 |
+| Routing | no overflow, no marker | repaired RTL: 171 overflow (22 markers) at the first global pass (route-20), detailed route not ended; before the repairs: 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | route-20, da530b5; signoff-23, 0a030cd; route-17 |
 | DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 59,114 markers in 16 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-23, 0a030cd |
 | Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-23, 0a030cd |
 | SLVT share | at most 32% | 15.3% of synthesized cells, 12.6% of final cells | own checks of signoff-23, 0a030cd |
@@ -127,20 +125,14 @@ named in its commit message, and CI checks coverage on every landing.
 open, the global route's overflow. The repaired RTL has no sign-off run
 yet. The rest are weaknesses of the flow and the tests, listed here.
 
-- The repaired RTL's global route overflows by 1,731 in its first pass
-  (route-19, 768 markers), and by 1,377 and 1,830 in route-18 and the
-  trial beside route-19, against 207 in signoff-23 (route-17). In every
-  placement of this RTL by the flow the drop-counter flops of both spaces
-  lie in two bands across the core, where route-17's placement kept the
-  ingress counters west and the egress ones east, so both spaces' buffered
-  broadcasts of increments cross the middle. Wire-length placements with
-  and without the flow's two partial blockages show that the blockages
-  push the counters into the bands, and a third blockage over route-18's
-  hot window moved the column east (`runs/route.rst`). A layout without
-  the blockages (trial 5448ad5, place-20) keeps the counters side by side
-  at placement; whether it routes is not known yet. Before this RTL, moving
-  the M6 and M7 straps to 10.8 um halved the first pass's overflow (422 in
-  route-16 to 207 in route-17).
+- The repaired RTL's global route overflows by 171 in its first pass
+  (route-20, 22 markers), less than signoff-23's 207, after the flow's two
+  partial blockages were removed. With them it overflowed by 1,377 and
+  1,731 (route-18, route-19), and by 1,830 with a third blockage, because
+  they pushed the two spaces' drop counters into bands across the core
+  (`runs/route.rst`). The detailed route of route-20 has not ended. Before
+  this RTL, moving the M6 and M7 straps to 10.8 um halved the first pass's
+  overflow (422 in route-16 to 207 in route-17).
 - The register-port handshake is simulated at 875 and 200 MHz only. The
   specification lets either clock run at any frequency up to those at any
   ratio, and the repaired port's phase handshake holds at any ratio by its
@@ -250,7 +242,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `scripts/gap_nets.tcl` | nets whose pins lie on both sides of a gap between register file pairs, inside the register files' band, by the registers and masters they join |
 | `scripts/layout_picture.tcl` | picture of the final database without the power grid (`PICTURE` names the PNG; `QT_QPA_PLATFORM=offscreen`), the source of the layout pictures in `runs/` |
 | `scripts/counter_map.tcl`, `scripts/counter_map.py` | cell centres of a placed database with each space's drop-counter flops marked, and their map as a PNG with the global route's overflow markers (`runs/route19_counters.png`) |
-| `scripts/blockage_trial.tcl` | global placement alone, by wire length, with or without the flow's two partial blockages, on a scan database (trial, `runs/route.rst`) |
+| `scripts/blockage_trial.tcl` | global placement alone, by wire length, with or without the two partial blockages that the flow used before da530b5, on a scan database (trial, `runs/route.rst`) |
 | `scripts/chain_order_dump.tcl`, `scripts/chain_order_trial.py` | scan flops of a chain order with their locations and clock nets, and the chain wire and clock net changes of other orders of the same chains (trial, `runs/cts.rst`) |
 | `scripts/check_handoff.py`, `scripts/test_check_handoff.sh` | the hand-off set check that `make views` and `make signoff` run, and its test on stand-in sets (CI) |
 | `formal/stats_saturation/run.sh` | proof that every drop counter saturates at 0xFFFFFFFF, adds one below it and clears on a write, on the unit alone (`--bad` runs it on a copy that wraps, which must fail) |
