@@ -13,12 +13,18 @@ handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
 function, ports and registers are described in the specification and the
 interface guide.
 
-The block is signed off. signoff-23, ``make signoff`` at 0a030cd with the
-M6 and M7 straps at 10.8 um, reads SIGNOFF PASS, and the same build passes
-``signoff run --release``. Its build reused the synthesis, floorplan and
+The block as it stands is not signed off. Its RTL at aa03c45 mends three
+faults of release 1.2 (a register-port acknowledge after a short reset, a
+zero-cell packet that paused a lossy priority, and pool totals past
+2^20 - 1 cells), and no layout of it has been routed yet, so no hand-off
+set of it exists. Its die is 214.272 x 133.920 um, against 214.656 x
+134.160 um before, and its ports and registers are those of the interface
+guide. Release 1.2 (signoff-23, ``make signoff`` at 0a030cd with the M6
+and M7 straps at 10.8 um) read SIGNOFF PASS, and the same build passed
+``signoff run --release``, on the RTL before the repairs. Its build reused the synthesis, floorplan and
 pins of signoff-21, a fresh clone with an empty build folder, and ran every
 later stage. The hand-off set described here and the Results table come
-from signoff-23. Figures that name signoff-20 or signoff-21 come from
+from signoff-23 and describe release 1.2. Figures that name signoff-20 or signoff-21 come from
 earlier grids (M8 and M9 at 21.6 um up to signoff-20, M6 at 5.4 um and M7
 at 21.6 um up to signoff-22).
 
