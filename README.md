@@ -20,8 +20,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The RTL at aa03c45 mends three faults of the signed-off RTL (see RTL
 freeze) and is **not signed off**: its layout has no routed database yet.
-Its bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 11
-min 42 s from a clean clone of dff02a7 with an empty HOME.
+Its bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 10
+min 35 s from a clean clone of 364f83c, the flow without the partial
+blockages, with an empty HOME.
 
 Its layout is route-20: `make route-global` with the flow of da530b5 (run
 as trial 5448ad5, whose placement script da530b5 took unchanged) on the
@@ -65,7 +66,7 @@ delay buffers on every hold endpoint below 5 ps.
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | workload run at 511a3e3 (RTL of aa03c45); signoff-23, 0a030cd |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 511a3e3 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | `--only lock,design,bench,coverage,mutants` at 511a3e3 (RTL of aa03c45); CI on dff02a7 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | `--only lock,design,bench,coverage,mutants` at 511a3e3 (RTL of aa03c45); CI on dff02a7 and 364f83c |
 | Setup at SS with OCV | no negative slack | +14.9 ps in func at SS (TT +287.7 ps, FF +416.0 ps); shift +720.3 ps at SS (TT +835.9, FF +897.7) | signoff-23, 0a030cd |
 | Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
 | Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
@@ -176,8 +177,10 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
   structural checks only and is not the placement of the flow
   (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
   e3a2eec, in 6 min 55 s on a clean clone of fada9eb (the new grid) and in
-  11 min 42 s on a clean clone of dff02a7 (the repaired RTL, beside a
-  global route of 8 threads), each with an empty HOME.
+  11 min 42 s on a clean clone of dff02a7 (the repaired RTL) and in 10 min
+  35 s on a clean clone of 364f83c (placement without the partial
+  blockages), each beside a global route of 8 threads, all with an empty
+  HOME.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
