@@ -175,12 +175,11 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
 - CI places without the timing- and routability-driven modes, which took
   20.6 of its 25.5 minutes. Its globally placed database serves the
   structural checks only and is not the placement of the flow
-  (`runs/place.rst`). `.ci/run` passed in 7 min 9 s on a clean clone of
-  e3a2eec, in 6 min 55 s on a clean clone of fada9eb (the new grid) and in
-  11 min 42 s on a clean clone of dff02a7 (the repaired RTL) and in 10 min
-  35 s on a clean clone of 364f83c (placement without the partial
-  blockages), each beside a global route of 8 threads, all with an empty
-  HOME.
+  (`runs/place.rst`). `.ci/run` passed on clean clones with an empty HOME:
+  in 7 min 9 s at e3a2eec, in 6 min 55 s at fada9eb (the new grid), in 11
+  min 42 s at dff02a7 (the repaired RTL) and in 10 min 35 s at 364f83c
+  (placement without the partial blockages), the last two beside a global
+  route of 8 threads.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
