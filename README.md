@@ -30,9 +30,10 @@ synthesis of aa03c45. The floorplan takes the smallest 1.6:1 die that
 holds the core at 54% (214.272 x 133.920 um, 28,695.3 um2), and global
 placement no longer holds sites back. The first global route pass
 overflows by 171 with 22 markers (signoff-23: 207 and 65), with the tree
-at -6.1 ps at SS after repair. Its repair rounds and detailed route were
-running at this commit, and the ECO, the hand-off set and `make signoff`
-have not run on it.
+at -6.1 ps at SS after repair, and its two repair rounds end at +0.3 ps at
+SS and +5.0 ps hold at FF. Its detailed route was running at this commit,
+and the finish, the ECO, the hand-off set and `make signoff` have not run
+on it.
 
 The layouts before it overflowed by 1,377 to 1,830 (route-18, route-19 and
 a trial), because the two partial blockages that earlier placements had
