@@ -33,9 +33,8 @@ overflows by 171 with 22 markers (signoff-23: 207 and 65), with the tree
 at -6.1 ps at SS after repair, and its two repair rounds end at +0.3 ps at
 SS and +5.0 ps hold at FF. Its detailed route was running at this commit,
 with 16,736 markers after iteration 1 (route-17: 18,315, clean after
-iteration 12),
-and the finish, the ECO, the hand-off set and `make signoff` have not run
-on it.
+iteration 12), and the finish, the ECO, the hand-off set and `make
+signoff` have not run on it.
 
 The layouts before it overflowed by 1,377 to 1,830 (route-18, route-19 and
 a trial), because the two partial blockages that earlier placements had
