@@ -13,20 +13,18 @@ handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
 function, ports and registers are described in the specification and the
 interface guide.
 
-The block as it stands is not signed off. Its RTL at aa03c45 mends three
-faults of release 1.2 (a register-port acknowledge after a short reset, a
-zero-cell packet that paused a lossy priority, and pool totals past
-2^20 - 1 cells), and no layout of it has been routed yet, so no hand-off
-set of it exists. Its die is 214.272 x 133.920 um, against 214.656 x
-134.160 um before, and its ports and registers are those of the interface
-guide. Release 1.2 (signoff-23, ``make signoff`` at 0a030cd with the M6
-and M7 straps at 10.8 um) read SIGNOFF PASS, and the same build passed
-``signoff run --release``, on the RTL before the repairs. Its build reused the synthesis, floorplan and
-pins of signoff-21, a fresh clone with an empty build folder, and ran every
-later stage. The hand-off set described here and the Results table come
-from signoff-23 and describe release 1.2. Figures that name signoff-20 or signoff-21 come from
-earlier grids (M8 and M9 at 21.6 um up to signoff-20, M6 at 5.4 um and M7
-at 21.6 um up to signoff-22).
+The block is signed off as release 1.3: signoff-24, ``make signoff`` at
+ec4d92a on the RTL of aa03c45, read SIGNOFF PASS, and the same build
+passed ``signoff run --release``. That RTL mends three faults of release
+1.2 and the releases before it (a register-port acknowledge after a short
+reset, a zero-cell packet that paused a lossy priority, and pool totals
+past 2^20 - 1 cells), so use release 1.3 and no earlier one. Its die is
+214.272 x 133.920 um, against 214.656 x 134.160 um in release 1.2, and its
+ports and registers are those of the interface guide. The hand-off set
+described here and the Results table come from signoff-24 unless a figure
+names another run. Figures that name signoff-20 to signoff-23 come from the
+RTL before the repairs and from earlier grids (M8 and M9 at 21.6 um up to
+signoff-20, M6 at 5.4 um and M7 at 21.6 um up to signoff-22).
 
 Hand-off set
 ------------
@@ -177,13 +175,15 @@ Run                        M8 and M9 pitch  VDD              VSS
 signoff-20                 21.6 um          2.38% (16.7 mV)  2.16%
 signoff-21                 10.8 um          1.73% (12.1 mV)  1.50% (10.5 mV)
 signoff-23                 10.8 um          1.45% (10.2 mV)  1.43% (10.0 mV)
+signoff-24                 10.8 um          1.30% (9.1 mV)   1.43% (10.0 mV)
 =========================  ===============  ===============  ===============
 
-signoff-23 has M6 and M7 at 10.8 um as well; the runs before it had M6 at
-5.4 um and M7 at 21.6 um. In signoff-13 and signoff-21 the worst drop lay
-at the register file ``egr e1``. In signoff-23 the worst VDD drop lies at a
-clock buffer beside the register files (195.6, 130.1 um) and the worst VSS
-drop at ``ing e0``.
+signoff-23 and signoff-24 have M6 and M7 at 10.8 um as well; the runs
+before them had M6 at 5.4 um and M7 at 21.6 um. In signoff-13 and
+signoff-21 the worst drop lay at the register file ``egr e1``. In
+signoff-23 the worst VDD drop lay at a clock buffer beside the register
+files and the worst VSS drop at ``ing e0``; in signoff-24 both lie at
+``ing e0``.
 The drop of the top's own grid, from its supply to the block's M9 pins, adds
 to the block's figure, so budget it on top of the block's.
 
@@ -246,12 +246,12 @@ your own for the block.
 ========================================  =====================  ==========
 Figure of the ``clk_core`` tree           Value                  Run
 ========================================  =====================  ==========
-Register clock arrival at TT              204.5 to 260.7 ps      eco-22
-Register file clock pins from the mean    +8.9 to +29.4 ps       eco-22
+Register clock arrival at TT              225.6 to 283.5 ps      eco-23
+Register file clock pins from the mean    +17.5 to +42.3 ps      eco-23
 arrival at TT
-Port registers from the mean arrival at   19.0 ps (limit 57 ps)  signoff-23
+Port registers from the mean arrival at   25.8 ps (limit 57 ps)  signoff-24
 SS
-Worst register clock slew at TT           54.8 ps (limit 60 ps)  signoff-23
+Worst register clock slew at TT           55.1 ps (limit 60 ps)  signoff-24
 ========================================  =====================  ==========
 
 The port budgets below count from the mean clock arrival of the block's
@@ -317,7 +317,7 @@ Scan is full. The flow swaps every flip-flop for its scan twin and stitches
 17 chains, 16 on ``clk_core`` (``scan_in[0]`` to ``[15]``) and chain 16 on
 ``clk_csr``. The chains are ordered by clock leaf after the clock tree, and
 the final order is the set's ``afc_engine_scan_chains.txt``. The scan
-shift check of signoff-23 flushed all 17 chains of the final netlist.
+shift check of signoff-24 flushed all 17 chains of the final netlist.
 
 ==========  ===========  =============  =============================
 Mode        ``scan_en``  ``scan_mode``  Clocks
@@ -395,16 +395,16 @@ Results
 ============================  =====================================  ==========
 Figure                        Value                                  Run
 ============================  =====================================  ==========
-Setup at SS, func             +14.9 ps (TT +287.7, FF +416.0)        signoff-23
-Setup at SS, shift            +720.3 ps                              signoff-23
-Hold, both modes              +13.9 ps SS, +9.3 ps TT, +4.7 ps FF    signoff-23
-Clock slew at TT              54.8 ps, 0 of 15,873 clock pins over   signoff-23
-Port registers at SS          19.0 ps from the mean (limit 57.1)     signoff-23
-Static IR drop                1.45% VDD (10.2 mV), 1.43% VSS         signoff-23
-Power at TT                   67.94 mW                               signoff-23
-Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-23
-Cells                         91,290 final, 75,655 synthesized       signoff-23
-Four-state reset              pass, 60,545 checks in each of two     signoff-23
+Setup at SS, func             +22.5 ps (TT +296.0, FF +342.1)        signoff-24
+Setup at SS, shift            +704.5 ps                              signoff-24
+Hold, both modes              +15.1 ps SS, +9.7 ps TT, +3.5 ps FF    signoff-24
+Clock slew at TT              55.1 ps, 0 of 15,888 clock pins over   signoff-24
+Port registers at SS          25.8 ps from the mean (limit 57.1)     signoff-24
+Static IR drop                1.30% VDD (9.1 mV), 1.43% VSS          signoff-24
+Power at TT                   68.44 mW                               signoff-24
+Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-24
+Cells                         89,387 final, 76,534 synthesized       signoff-24
+Four-state reset              pass, 60,545 checks in each of two     signoff-24
                               runs
 ============================  =====================================  ==========
 
@@ -413,10 +413,10 @@ Open items
 
 The following open items of the block bear on the top.
 
-* Hold at FF is +4.7 ps (signoff-23), the thinnest margin of the block, on
-  a scan input between two drop-counter flip-flops. Any later edit near the
-  drop counters needs the ECO's hold pass again.
-* The global route still overflows (207 after its first pass, route-17),
+* Hold at FF is +3.5 ps (signoff-24), the thinnest margin of the block, on
+  ``u_ing_adm.deq_hyst3[7]``, fed from the profile registers. Any later
+  edit of the block needs the ECO's hold pass again.
+* The global route still overflows (171 after its first pass, route-20),
   although the detailed route ends clean. Sign-off does not judge it as a
   failure.
 * The block holds about 58% more cells than the planned 48,000, mostly
@@ -425,6 +425,6 @@ The following open items of the block bear on the top.
   drops. Saturation is proved on the statistics unit alone, which leaves
   out the read path beyond the unit and the sources of the drops.
 * A rebuild takes hours. ``make signoff`` from a clean checkout took
-  6 h 02 min (signoff-21), 2 h 05 min of it in the ECO. signoff-23's
-  stages from the power grid on took about 4 h 15 min, 1 h 13 min of it in
-  the ECO.
+  6 h 02 min (signoff-21), 2 h 05 min of it in the ECO. signoff-24 took
+  2 h 47 min from the detailed route on, 56 min of it in the ECO, after a
+  clock tree and global route of about 50 minutes.

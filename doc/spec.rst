@@ -370,7 +370,10 @@ Each layout figure below names the run that made it, and signoff-20
 (``make signoff`` at b4270e8) made those that name none. Runs up to
 signoff-23 built the RTL before the repairs of the register port, of
 zero-cell packets and of pool totals, whose netlist had 879 fewer cells and
-whose die was 214.656 x 134.160 um. Figures without a run follow from the
+whose die was 214.656 x 134.160 um; signoff-24 (``make signoff`` at
+ec4d92a) signed off the repaired RTL on the die below, at 62.1% final
+utilization with taps and register files (89,387 standard cells,
+14,550.5 um2). Figures without a run follow from the
 flow scripts and the kit's LEF.
 
 Die and core
@@ -571,7 +574,8 @@ VDD (16.7 mV, 0.8 mV under the limit) and 2.16% on VSS. On the 10.8 um
 grid signoff-21 read 1.73% on VDD (12.1 mV, 5.4 mV under the limit) and
 1.50% on VSS, both at ``egr e1``. With M6 and M7 at 10.8 um as well,
 signoff-23 read 1.45% on VDD (10.2 mV, 7.3 mV under the limit) and 1.43%
-on VSS.
+on VSS, and signoff-24, on the repaired RTL, 1.30% on VDD (9.1 mV) and
+1.43% on VSS (10.0 mV), both at ``ing e0``.
 
 Clock tree
 ~~~~~~~~~~

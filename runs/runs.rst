@@ -664,6 +664,28 @@ Cells are standard cells without taps and fill.
      - -6.1 (FF)
      - 171 (first global pass, 22 markers, route-20)
      - not run
+   * - route-20
+     - cts-20, global stage by make route-global in trial 5448ad5; detailed route and finish within make signoff at ec4d92a
+     - detailed route, clean after iteration 7
+     - 76,534
+     - 89,375 (finish)
+     - 14,550
+     - +26.7 (finish, extracted)
+     - 0
+     - -13.4 (FF, finish, extracted)
+     - 171
+     - 0 router markers
+   * - eco-23
+     - route-20's finish, make eco within make signoff at ec4d92a
+     - 95 swaps; pass 1: one slow clock leaf split into 3 clusters and 9 delay buffers on 4 scan inputs, clean in the second route attempt (one DRT-1231 stop); pass 2: nothing to mend
+     - 76,534
+     - 89,387
+     - 14,551
+     - +22.5 (extracted)
+     - 0
+     - +2.1 (FF, extracted)
+     - 171
+     - 0 router markers
 
 place-5 and place-6 ran the scan and placement stages as they stood
 uncommitted at the time, which 3bf8c3a committed. The clock tree stage of
@@ -688,6 +710,7 @@ Records
   cts-7 (route-11 to route-13), of cts-8 (route-14) and of cts-9
   (route-15), the measures of the ingress spot and of the second ingress
   pair's wall, the ECO's swaps and its cell edits (eco-15 to eco-17, and
-  eco-20's clock leaf splits).
+  eco-20's clock leaf splits), the grids and routes of route-16 to route-20
+  with eco-21 to eco-23, and the placement trials on the drop counters.
 * ``signoff.rst``: the whole sign-off runs from signoff-9 on; the newest
   one's figures are in ``signoff.csv``.

@@ -1,6 +1,103 @@
 Sign-off runs
 =============
 
+signoff-24: the repaired RTL, signed off
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at ec4d92a (RTL of aa03c45, flow
+of da530b5), in a fresh clone whose build folder held route-20's stages
+up to the global route (``route.rst``, route-20). Those stages kept their
+stamps, since the content of their inputs is the same as main's, and this
+invocation ran the detailed route (route-20, clean after iteration 7), the
+finish, eco-23, the views, every own check and ``signoff run`` whole in
+2 h 47 min (03:05 to 05:53 UTC; largest process 35.5 GB, the detailed
+route). Stages: detailed route 1 h 09 min, finish 5 min, ECO 56 min, views
+9 min, own checks and ``signoff run`` 28 min. The own checks all passed: 0
+banned masters; SLVT 17.6% synthesized and 13.1% final; 407 south pins in
+order; floorplan; four-state 60,545 checks in each of two runs; scan shift
+through 17 chains in the order of the hand-off set; hand-off set, 18
+files. The verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/afc_engine.toml --release --out
+build/release_signoff_24`` on the same build, afterwards and alone::
+
+    SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup and hold in both modes at every corner::
+
+    setup  func   SS +22.5 ps   TT +296.0 ps   FF +342.1 ps
+    setup  shift  SS +704.5 ps  TT +822.3 ps   FF +885.7 ps
+    hold   both   SS +15.1 ps   TT +9.7 ps     FF +3.5 ps
+
+Worst paths::
+
+    setup func SS  u_stats.g_space[0].increment[95] to g_entry[95].value[29]/D
+    setup func TT  pfc_pause[126] to the output pfc_pause[126]
+    setup func FF  pfc_pause[126] to the output pfc_pause[126]
+    hold  SS       u_stats.g_space[1].g_entry[44].value[7] to g_entry[47].value[7]/SI
+    hold  TT       u_cp.gen_countdown[62].queue_count[2] to gen_countdown[58].queue_count[2]/SI
+    hold  FF       u_prof.g_profile[2].hysteresis[7] to u_ing_adm.deq_hyst3[7]/D
+
+The TT and FF setup figures are those of the output ``pfc_pause[126]``;
+the worst register endpoint at TT and FF is
+``u_egr_adm.pool_shared_room[19]`` (+314.0 and +447.3 ps). The FF hold
+endpoint, +3.5 ps, is a functional input, the profile's hysteresis into
+the ingress admission's dequeue stage; the ECO's own extraction read it at
++2.1 ps and left it, since its last pass stops when no slack is negative.
+Clock slew 55.1 ps at TT (limit 60), at
+u_stats.g_space[0].g_entry[9].value[15], 0 of 15,888 pins over. Port
+registers 25.8 ps from the mean at SS on clk_core (limit 57.1, plan 30),
+22.1 ps at TT and 20.4 ps at FF; clk_csr 3.9 ps at SS. Routing 0
+violations, 0 shorts, 0 opens; LVS 0 shorts, 0 opens; DRC 0 judged
+markers (258 rules on 62 of 308 windows; 57,609 markers in 15
+stock-broken rules not judged). IR drop 1.30% on VDD (9.1 mV) and 1.43% on
+VSS (10.0 mV), both at ``ing e0``. Power 68.44 mW at TT on the bench
+workload. 89,387 cells, 14,550.5 um2, 62.1%; die 28,695.3 um2; wire 1.005
+m. The figures are in ``signoff.csv``; the layout picture is
+``runs/signoff24.png`` (``scripts/layout_picture.tcl``, reduced to 800
+pixels with ImageMagick's ``convert``).
+
+====================================  ===============  ===============
+Figure                                signoff-23       signoff-24
+====================================  ===============  ===============
+RTL                                   before repairs   aa03c45
+die                                   28,798.2 um2     28,695.3 um2
+global route overflow, first pass     207              171
+detailed route, clean after           iteration 12     iteration 7
+setup at SS, func                     +14.9 ps         +22.5 ps
+hold at FF                            +4.7 ps          +3.5 ps
+clock slew at TT                      54.8 ps          55.1 ps
+port registers from the mean, SS      19.0 ps          25.8 ps
+IR drop VDD / VSS                     1.45% / 1.43%    1.30% / 1.43%
+power at TT                           67.94 mW         68.44 mW
+final cells                           91,290           89,387
+routed wire                           1.041 m          1.005 m
+ECO                                   1 h 13 min       56 min
+====================================  ===============  ===============
+
+Hand-off set of the run (``build/handoff``)::
+
+    afc_engine.gds                     185,160,646 bytes
+    afc_engine.lef                          80,754 bytes
+    afc_engine.spef                    236,889,405 bytes
+    afc_engine.v                        12,569,892 bytes
+    afc_engine_func.sdc                    236,862 bytes
+    afc_engine_func_fast.lib               438,818 bytes
+    afc_engine_func_slow.lib               440,192 bytes
+    afc_engine_func_typical.lib            439,383 bytes
+    afc_engine_scan_chains.txt             901,276 bytes
+    afc_engine_shift.sdc                   210,408 bytes
+    afc_engine_shift_fast.lib              422,427 bytes
+    afc_engine_shift_slow.lib              423,745 bytes
+    afc_engine_shift_typical.lib           422,979 bytes
+    approved.txt                             8,703 bytes
+    cell_list_command.txt                       76 bytes
+    dont_use.txt                             4,929 bytes
+    make_cell_list.py                        6,943 bytes
+    removed.tsv                              9,635 bytes
+
 signoff-23: M6 and M7 straps at 10.8 um, signed off
 ----------------------------------------------------
 

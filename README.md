@@ -10,7 +10,7 @@ ports and emits IEEE 802.1Qau congestion notification records. The block is
 built flat on ASAP7 with the fab's approved cell list at 875 MHz, around
 eight `fakeregfile_128x64` macros.
 
-![final routed layout, signoff-23](runs/signoff23.png)
+![final routed layout, signoff-24](runs/signoff24.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for the chip top are in
@@ -18,94 +18,91 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The RTL at aa03c45 mends three faults of the signed-off RTL (see RTL
-freeze) and is **not signed off**: its layout has no routed database yet.
-Its bench, coverage and mutants pass (511a3e3), and `.ci/run` passed in 10
-min 35 s from a clean clone of 364f83c, the flow without the partial
-blockages, with an empty HOME.
+The block is **signed off** on the RTL of aa03c45, which mends three faults
+of the RTL before it (see RTL freeze). signoff-24, `make signoff
+SIGNOFF_ARGS=--record` at ec4d92a, read **SIGNOFF PASS afc_engine: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**,
+with every own check of `make signoff` passing, and `signoff run
+signoff/afc_engine.toml --release` on the same build read **SIGNOFF PASS
+afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults**. Release 1.3 is that design (see Release). The figures of the table come
+from signoff-24 unless a row names another run; the records are in
+`runs/signoff.rst` (signoff-24), the routes and the ECO in `runs/route.rst`
+(route-20, eco-23), and the figures in `runs/signoff.csv`.
 
-Its layout is route-20: `make route-global` with the flow of da530b5 (run
-as trial 5448ad5, whose placement script da530b5 took unchanged) on the
-synthesis of aa03c45. The floorplan takes the smallest 1.6:1 die that
-holds the core at 54% (214.272 x 133.920 um, 28,695.3 um2), and global
-placement no longer holds sites back. The first global route pass
-overflows by 171 with 22 markers (signoff-23: 207 and 65), with the tree
-at -6.1 ps at SS after repair, and its two repair rounds end at +0.3 ps at
-SS and +5.0 ps hold at FF. Its detailed route was running at this commit,
-with 16,736 markers after iteration 1 (route-17: 18,315, clean after
-iteration 12), and the finish, the ECO, the hand-off set and `make
-signoff` have not run on it.
+Its layout is route-20: the flow of da530b5 on the synthesis of aa03c45.
+The floorplan takes the smallest 1.6:1 die that holds the core at 54%
+(214.272 x 133.920 um, 28,695.3 um2), and global placement holds no sites
+back. The first global route pass overflows by 171 with 22 markers
+(signoff-23: 207 and 65), the detailed route ends clean after iteration 7
+(signoff-23: 12), and the ECO (eco-23) swapped 95 cells' flavours, split
+one drop-counter clock leaf under 3 buffers and put 9 delay buffers on 4
+hold endpoints. The build of signoff-24 held route-20's stages up to the
+global route, made by earlier invocations of `make` in other clones,
+starting from an empty build folder, with stamps that match main's inputs
+(`runs/route.rst`, route-20).
 
-The layouts before it overflowed by 1,377 to 1,830 (route-18, route-19 and
-a trial), because the two partial blockages that earlier placements had
-needed pushed the two spaces' drop counters into bands across the core,
-whose broadcasts crossed its middle (`runs/route19_counters.png`).
-Wire-length placements with and without the blockages showed the cause
-(`runs/route.rst`, Placement trials). route-19's detailed route fell from
-69,112 markers to 3,412 in eight iterations, as slowly as route-9's, and
-was stopped there.
+The layouts before route-20 overflowed by 1,377 to 1,830 (route-18,
+route-19 and a trial), because the two partial blockages that earlier
+placements had needed pushed the two spaces' drop counters into bands
+across the core, whose broadcasts crossed its middle
+(`runs/route19_counters.png`). Wire-length placements with and without
+the blockages showed the cause (`runs/route.rst`, Placement trials).
 
-signoff-23 (`make signoff SIGNOFF_ARGS=--record` at 0a030cd) signed off
-the RTL before the repairs, and release 1.2 is that design, so it carries
-the three faults. It read **SIGNOFF PASS afc_engine: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record**, with every
-own check of `make signoff` passing. The table gives its figures where a
-row names it; those rows are not figures of the repaired RTL. The records
-are in `runs/signoff.rst`, the ECO and the routes in `runs/route.rst`, and
-the figures in `runs/signoff.csv`.
+signoff-23 (0a030cd, release 1.2) signed off the RTL before the repairs,
+so release 1.2 carries the three faults.
 
 What is open is listed under Open items and in `signoff/pending`.
 
 The RTL, the reference model, the testbench, the constraints and every
 layout stage are complete at full size, and the RTL is frozen. The register
 files stand in one row of four facing pairs along the north edge, the scan
-chains are ordered by clock leaf and wire after the tree, every stage
-estimates wires with the values fitted to an earlier extraction. The ECO on the routed database swaps flavours for
-hold, splits the slow drop-counter clock leaves under new buffers, and puts
-delay buffers on every hold endpoint below 5 ps.
+chains are ordered by clock leaf and wire after the tree, and every stage
+estimates wires with the values fitted to an earlier extraction. The ECO on
+the routed database swaps flavours for hold, splits the slow drop-counter
+clock leaves under new buffers, and puts delay buffers on every hold
+endpoint below 5 ps. eco-23 used each of these steps, so no ECO script or
+metal patch of the tree is left unused by the layout of signoff-24.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per stream | 875 Mpps or more | 875.04 Mpps | workload run at 511a3e3 (RTL of aa03c45); signoff-23, 0a030cd |
+| Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-24, ec4d92a |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 511a3e3 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | `--only lock,design,bench,coverage,mutants` at 511a3e3 (RTL of aa03c45); CI on dff02a7 and 364f83c |
-| Setup at SS with OCV | no negative slack | +14.9 ps in func at SS (TT +287.7 ps, FF +416.0 ps); shift +720.3 ps at SS (TT +835.9, FF +897.7) | signoff-23, 0a030cd |
-| Hold at SS, TT and FF | no negative slack | +13.9 ps SS, +9.3 ps TT, +4.7 ps FF in both modes, after 70 flavour swaps and 6 delay buffers (eco-22) | signoff-23, 0a030cd |
-| Clock slew | at most 60 ps at TT | 54.8 ps, 0 of 15,873 clock pins over, after eco-22 split one drop-counter leaf net under 3 buffers (64.6 ps before) | signoff-23, 0a030cd |
-| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 19.0 ps at SS (clk_core) | signoff-23, 0a030cd |
-| Routing | no overflow, no marker | repaired RTL: 171 overflow (22 markers) at the first global pass (route-20), detailed route not ended; before the repairs: 207 overflow at global route (first pass), 269 on the repaired database; 0 router markers after the detailed route's 12 iterations and eco-22's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | route-20, da530b5; signoff-23, 0a030cd; route-17 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 59,114 markers in 16 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-23, 0a030cd |
-| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-23, 0a030cd |
-| SLVT share | at most 32% | 15.3% of synthesized cells, 12.6% of final cells | own checks of signoff-23, 0a030cd |
-| Static IR drop | within 2.5% a rail | 1.45% (10.2 mV) on VDD, 1.43% (10.0 mV) on VSS | signoff-23, 0a030cd |
-| Power | reported | 67.94 mW at TT on the bench workload | signoff-23, 0a030cd |
-| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of signoff-23, 0a030cd |
-| South pin order | bit for bit | matches, 407 pins | own checks of signoff-23, 0a030cd |
-| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of signoff-23, 0a030cd |
-| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-23, 0a030cd |
-| Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-23, 0a030cd |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | signoff-24, ec4d92a; CI on dff02a7 and 364f83c |
+| Setup at SS with OCV | no negative slack | +22.5 ps in func at SS (TT +296.0 ps, FF +342.1 ps); shift +704.5 ps at SS (TT +822.3, FF +885.7) | signoff-24, ec4d92a |
+| Hold at SS, TT and FF | no negative slack | +15.1 ps SS, +9.7 ps TT, +3.5 ps FF in both modes, after 95 flavour swaps and 9 delay buffers (eco-23) | signoff-24, ec4d92a |
+| Clock slew | at most 60 ps at TT | 55.1 ps, 0 of 15,888 clock pins over, after eco-23 split one drop-counter leaf net under 3 buffers (58.2 ps before) | signoff-24, ec4d92a |
+| Port registers | within 5% of the period (57 ps) of the mean arrival, 30 ps in the plan | 25.8 ps at SS (clk_core) | signoff-24, ec4d92a |
+| Routing | no overflow, no marker | 171 overflow (22 markers) at the first global pass; 0 router markers after the detailed route's 7 iterations and eco-23's routes; sign-off's routing check 0 violations, 0 shorts, 0 opens | route-20 and signoff-24, ec4d92a |
+| DRC and LVS | no error beyond a stock block's | DRC 0 judged markers (258 rules, 62 of 308 windows; 57,609 markers in 15 rules that stock blocks also break); LVS 0 shorts, 0 opens | signoff-24, ec4d92a |
+| Layout and logic checks of the final database | pass | placement, macros, grid, size, structure, equiv, rtl, crossings, gatesim, corners, parasitics, electrical, exceptions, constrained and sdc pass | signoff-24, ec4d92a |
+| SLVT share | at most 32% | 17.6% of synthesized cells, 13.1% of final cells | own checks of signoff-24, ec4d92a |
+| Static IR drop | within 2.5% a rail | 1.30% (9.1 mV) on VDD, 1.43% (10.0 mV) on VSS, both at `ing e0` | signoff-24, ec4d92a |
+| Power | reported | 68.44 mW at TT on the bench workload | signoff-24, ec4d92a |
+| Banned masters | none | none in the synthesized netlist, the final netlist or the final database | own checks of signoff-24, ec4d92a |
+| South pin order | bit for bit | matches, 407 pins | own checks of signoff-24, ec4d92a |
+| Scan shift | every chain flushes | 17 chains pass on the final netlist (inverting chains allowed for), `scan_en` settled before every edge | own checks of signoff-24, ec4d92a |
+| Four-state reset | no control output unknown | pass, 60,545 checks in each of two runs | own checks of signoff-24, ec4d92a |
+| Hand-off set | complete | 18 files in `build/handoff/`, the scan chain order among them, checked | own checks of signoff-24, ec4d92a |
 | Drop-counter saturation | saturates at 0xFFFFFFFF, clears on a write | proved on `afc_stats` alone, four checks; a wrapping copy fails two | `formal/stats_saturation/run.sh`, 2cef896 |
-| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.272 x 133.920 um die, 28,695.3 um2, 54.0% (repaired RTL); signoff-23 had 214.656 x 134.160 um, 28,798.2 um2 | place-17, a3ce0ce; signoff-23, 0a030cd |
-| Size | about 75,700 synthesized cells (the specification's corrected figure) | 76,534 synthesized at `N_PROFILES` = 4 (repaired RTL); signoff-23 had 75,655 synthesized, 91,290 final | place-17, a3ce0ce; signoff-23, 0a030cd |
+| Outline | 1.6:1, 54% start, die at most 28,800 um2 | 214.272 x 133.920 um die, 28,695.3 um2, 54.0% at the start, 62.1% final with taps and register files | signoff-24, ec4d92a |
+| Size | about 75,700 synthesized cells (the specification's corrected figure) | 76,534 synthesized at `N_PROFILES` = 4 (76,526 standard cells and 8 register files), 89,387 final standard cells (14,550.5 um2) | signoff-24, ec4d92a |
 
 ## Release
 
-Release 1.2 is tag `v1.2` on the commit that records signoff-23, whose
+Release 1.3 is tag `v1.3` on the commit that records signoff-24, whose
 build is described under Status. On that build `signoff run
-signoff/afc_engine.toml --release --out build/release_signoff_23` reads
-**SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults**. The hand-off set (GDS with the register files as empty
+signoff/afc_engine.toml --release --out build/release_signoff_24` reads
+**SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults**. The hand-off set (GDS with the register files as empty
 cells, LEF, Liberty for both modes at SS, TT and FF, netlist, SPEF, one SDC
 per mode, the scan chain order and the cell list) is described in
 `doc/integration.rst`. The pending list names one open item, the global
-route's overflow.
+route's overflow. Release 1.3 is the first release with the repaired
+register port, zero-cell packets and pool totals (RTL freeze).
 
-Release 1.2 carries the three faults that aa03c45 mends (RTL freeze). No
-release of the repaired RTL has been made, since it is not signed off.
-
-Release 1.1 (tag `v1.1`, signoff-22) and release 1.0 (tag `v1.0`,
-signoff-21) are the grid before, with the same verdicts. Release 1.0's
-hand-off set lacks the scan chain order.
+Release 1.2 (tag `v1.2`, signoff-23), release 1.1 (tag `v1.1`, signoff-22)
+and release 1.0 (tag `v1.0`, signoff-21) carry the three faults that
+aa03c45 mends. Release 1.0's hand-off set lacks the scan chain order.
 
 ## RTL freeze
 
@@ -125,17 +122,22 @@ named in its commit message, and CI checks coverage on every landing.
 ## Open items
 
 `signoff/pending` holds the item that the specification's targets leave
-open, the global route's overflow. The repaired RTL has no sign-off run
-yet. The rest are weaknesses of the flow and the tests, listed here.
+open, the global route's overflow. The rest are weaknesses of the flow and
+the tests, listed here.
 
-- The repaired RTL's global route overflows by 171 in its first pass
-  (route-20, 22 markers), less than signoff-23's 207, after the flow's two
-  partial blockages were removed. With them it overflowed by 1,377 and
+- The global route of signoff-24 overflows by 171 in its first pass
+  (route-20, 22 markers, 98 on M4 and 42 on M6), less than signoff-23's
+  207, after the flow's two partial blockages were removed; the detailed
+  route ends clean after iteration 7 and sign-off reads no routing
+  violation. With the blockages the repaired RTL overflowed by 1,377 and
   1,731 (route-18, route-19), and by 1,830 with a third blockage, because
   they pushed the two spaces' drop counters into bands across the core
-  (`runs/route.rst`). The detailed route of route-20 has not ended. Before
-  this RTL, moving the M6 and M7 straps to 10.8 um halved the first pass's
-  overflow (422 in route-16 to 207 in route-17).
+  (`runs/route.rst`). Before this RTL, moving the M6 and M7 straps to
+  10.8 um halved the first pass's overflow (422 in route-16 to 207 in
+  route-17). Three different changes have lowered the overflow without
+  ending it. 32 of the repaired database's 40 markers lie at and over the
+  register files ingress D0 and egress E1, and no change aimed at those two
+  copies has been tried.
 - The register-port handshake is simulated at 875 and 200 MHz only. The
   specification lets either clock run at any frequency up to those at any
   ratio, and the repaired port's phase handshake holds at any ratio by its
@@ -152,8 +154,8 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
   Three cases of the repaired port's review are not simulated (the design
   review lists them).
 - The drop-counter clock leaves are mended only by the ECO on the routed
-  database (eco-22: one leaf, 3 new clock buffers; eco-21 on the grid
-  before: 8 leaves, 21 buffers). Each of the 256 entry gates drives 33
+  database (eco-23: one leaf, 3 new clock buffers, 58.2 ps at TT before;
+  eco-22: one leaf; eco-21 on the grid before: 8 leaves, 21 buffers). Each of the 256 entry gates drives 33
   flops that the placer spreads bit-sliced over about 80 x 47 um. Three
   trials copied the gates before the tree, per group of flops within 20, 30
   and 60 um (cts-11 to cts-13, `runs/cts.rst`): the first did not
@@ -165,15 +167,17 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
 - The ECO's detailed route stops with DRT-1231 on pins that no edit
   touches. In eco-21 it stopped three times in pass 1, each time on
   another drop-counter flop pin, and the fourth and last attempt routed
-  clean; in eco-22 it stopped once, on `u_cp.equilibrium3[4]/SE`, and the
-  second attempt routed clean. The cells around the first pin are those of the finish database,
-  and the router's pin access finds access points for every pin, so the
-  cause is not the ECO's cells; it was not found (`runs/route.rst`). A
-  fifth stop would end the stage.
-- Hold at FF had +4.7 ps in sign-off (signoff-23), on the scan input of
-  `u_stats.g_space[0].g_entry[59].value[2]`. The ECO's own extraction read
-  the same, but its last pass stops when no slack is negative, so the
-  endpoints between 0 and 5 ps that remain then get no delay buffer.
+  clean; in eco-22 it stopped once, on `u_cp.equilibrium3[4]/SE`, and in
+  eco-23 once, on `u_stats.g_space[1].g_entry[48].value[31]/D`, and each
+  time the second attempt routed clean. The cells around the first pin of
+  eco-21 are those of the finish database, and the router's pin access
+  finds access points for every pin, so the cause is not the ECO's cells;
+  it was not found (`runs/route.rst`). A fifth stop would end the stage.
+- Hold at FF is +3.5 ps in sign-off (signoff-24), on the functional input
+  `u_ing_adm.deq_hyst3[7]` from `u_prof.g_profile[2].hysteresis[7]`. The
+  ECO's own extraction read +2.1 ps there, but its last pass stops when no
+  slack is negative, so the endpoints between 0 and 5 ps that remain then
+  get no delay buffer.
 - CI places without the timing- and routability-driven modes, which took
   20.6 of its 25.5 minutes. Its globally placed database serves the
   structural checks only and is not the placement of the flow
@@ -187,6 +191,10 @@ yet. The rest are weaknesses of the flow and the tests, listed here.
   in a session of its own. The crash was not reduced further.
 - The detailed route writes its database only at the end, and the router
   cannot resume on it.
+- The global route stage's repair rounds report no overflow markers: the
+  incremental route writes none to the report file that the stage gives it,
+  and the first pass's report is overwritten with the repaired database's
+  markers (40 in route-20, `runs/route.rst`).
 - Ordering the chains by clock leaf and wire (nearest neighbour and
   2-opt, a change of leaf counted as 10 um) leaves 34.5 mm of chain wire
   in cts-14, against 25.0 mm in location order and 51.2 mm with the rule
