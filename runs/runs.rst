@@ -712,5 +712,7 @@ Records
   pair's wall, the ECO's swaps and its cell edits (eco-15 to eco-17, and
   eco-20's clock leaf splits), the grids and routes of route-16 to route-20
   with eco-21 to eco-23, and the placement trials on the drop counters.
+* ``bench.rst``: the register-port runs of the bench at other core clock
+  periods, with the probe that counts performed writes.
 * ``signoff.rst``: the whole sign-off runs from signoff-9 on; the newest
   one's figures are in ``signoff.csv``.

@@ -138,10 +138,13 @@ the tests, listed here.
   ending it. 32 of the repaired database's 40 markers lie at and over the
   register files ingress D0 and egress E1, and no change aimed at those two
   copies has been tried.
-- The register-port handshake is simulated at 875 and 200 MHz only. The
-  specification lets either clock run at any frequency up to those at any
-  ratio, and the repaired port's phase handshake holds at any ratio by its
-  design, but no bench run shows it at another ratio.
+- The bench's runs pass at 875 and 200 MHz only. The specification lets
+  either clock run at any frequency up to those at any ratio. At core
+  periods of 2.5, 5.0 and 20 ns (`runs/bench.rst`) `registers` and
+  `register_traffic` pass, no write is lost, and a probe shows every write
+  of the core reset sweep performed exactly once; but `csr_reset` fails at
+  all three and `core_reset` at 5.0 and 20 ns, on windows that the bench
+  counts in core cycles or port steps fitted to 875 and 200 MHz.
 - On the RTL before the repairs the bench's Case A (a port reset sampled at
   one edge around a read, then a write read back) loses the write in 16 of
   96 sequences, all at one reset position, where the fault report counted
@@ -246,7 +249,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | the project's own checks on the final layout, then `signoff run` whole (`SIGNOFF_ARGS=--record` records it); every check runs even after one fails |
 | `make check-masters check-slvt check-pins check-floorplan` | the project's own checks on the netlists and the placed database (`CHECK_STAGE=place-global` for the globally placed one) |
 | `make check-four-state check-scan` | four-state reset simulation of the RTL, scan shift through every chain of the placed netlist, with the settling window of `scan_en` checked at every clock edge |
-| `scripts/bench_profiles.sh` | every bench run of `design.json` at `N_PROFILES` = 8 and 16, from a copy of the package |
+| `scripts/bench_profiles.sh` | every bench run of `design.json` at `N_PROFILES` = 8 and 16, from a copy of the package; `--period` for another core clock period, `--extra` for a probe such as `tests/probes/perform_probe.sv`, `--plusargs` for more run arguments |
+| `scripts/count_performed.py` | the register writes that `tests/probes/perform_probe.sv` printed into a bench log, each value of a range to be performed once (`runs/bench.rst`) |
 | `scripts/rc_correlation.py` | per-layer wire capacitance and resistance fitted to a routed DEF and its SPEF, the source of the flow's wire values (`set_extracted_rc`) |
 | `scripts/layer_usage.py` | routed wire per layer inside windows of a DEF, as a share of the layer's tracks |
 | `scripts/macro_crossings.py` | routed horizontal wires crossing a register file column in a DEF, by layer and net group |
@@ -272,6 +276,7 @@ The test command, which `.ci/run` runs, is
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the macro's behavioural model |
 | `tb/` | self-checking testbench |
+| `tests/` | models and cases for the own checks, and bench probes (`tests/probes/`) |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
 | `flow/` | ORFS settings and the Tcl stages |
 | `scripts/` | cell list and the project's own checks |
