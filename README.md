@@ -68,7 +68,7 @@ metal patch of the tree is left unused by the layout of signoff-24.
 |---|---|---|---|
 | Throughput per stream | 875 Mpps or more | 875.04 Mpps | signoff-24, ec4d92a |
 | Decision latency | within 7 cycles | 6 cycles (pause vector 7) | every bench run, 511a3e3 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | signoff-24, ec4d92a; CI on dff02a7 and 364f83c |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass: 100% of 714 lines and 255 branches, 30 of 30 mutants and 20 of 20 control mutants caught | signoff-24, ec4d92a; CI on feff7da and bc773e1 |
 | Setup at SS with OCV | no negative slack | +22.5 ps in func at SS (TT +296.0 ps, FF +342.1 ps); shift +704.5 ps at SS (TT +822.3, FF +885.7) | signoff-24, ec4d92a |
 | Hold at SS, TT and FF | no negative slack | +15.1 ps SS, +9.7 ps TT, +3.5 ps FF in both modes, after 95 flavour swaps and 9 delay buffers (eco-23) | signoff-24, ec4d92a |
 | Clock slew | at most 60 ps at TT | 55.1 ps, 0 of 15,888 clock pins over, after eco-23 split one drop-counter leaf net under 3 buffers (58.2 ps before) | signoff-24, ec4d92a |
@@ -134,10 +134,10 @@ the tests, listed here.
   they pushed the two spaces' drop counters into bands across the core
   (`runs/route.rst`). Before this RTL, moving the M6 and M7 straps to
   10.8 um halved the first pass's overflow (422 in route-16 to 207 in
-  route-17). Three different changes have lowered the overflow without
-  ending it. 32 of the repaired database's 40 markers lie at and over the
-  register files ingress D0 and egress E1, and no change aimed at those two
-  copies has been tried.
+  route-17). The straps' pitch and the removal of the blockages lowered
+  the overflow without ending it. 32 of the repaired database's 40
+  markers lie at and over the register files ingress D0 and egress E1, and
+  no change aimed at those two copies has been tried.
 - The bench's runs pass at 875 and 200 MHz only. The specification lets
   either clock run at any frequency up to those at any ratio. At core
   periods of 2.5, 5.0 and 20 ns (`runs/bench.rst`) `registers` and
@@ -188,7 +188,8 @@ the tests, listed here.
   in 7 min 9 s at e3a2eec, in 6 min 55 s at fada9eb (the new grid), in 11
   min 42 s at dff02a7 (the repaired RTL) and in 10 min 35 s at 364f83c
   (placement without the partial blockages), the last two beside a global
-  route of 8 threads.
+  route of 8 threads, and in 9 min 1 s at feff7da (signoff-24's record) and
+  9 min 9 s at bc773e1.
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
