@@ -282,6 +282,18 @@ pin changes, so its clock must run while the reset is asserted. Each reset
 input is bounded to 1142.8 ps with no hold check. A reset of one domain
 alone leaves the other running (see the interface guide, section Resets).
 
+The register port's flush, its echo register and the four flops of their
+synchronizers have no reset. In the netlist they are
+``u_csr.flush$_DFF_P_``, ``u_csr.flush_seen$_DFF_P_``,
+``u_csr.u_flush_sync.stage1$_DFF_P_``,
+``u_csr.u_flush_sync.data_out$_DFF_P_``,
+``u_csr.u_flush_return_sync.stage1$_DFF_P_`` and
+``u_csr.u_flush_return_sync.data_out$_DFF_P_``. In a four-state simulation
+of the netlist they stay unknown through reset, and so do ``csr_ack`` and
+``csr_rdata``, unless each of the six is given a value at time zero. Any
+value is correct, because whatever the loop holds at power-up settles
+within the power-up rule.
+
 ``dec_ready``
 ~~~~~~~~~~~~~
 

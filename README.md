@@ -179,12 +179,16 @@ the tests, listed here.
   efada5d: its ten properties pass (five proved, five bounded to 50 solver
   steps, not proved), but its `cover` check, which shows that the
   assumptions leave the properties' cases reachable, ran out of its
-  1,200 s limit after reaching three of six cases. The four-state check
-  passes on efada5d only because the flush is coded as an `if` on the
-  echo, which a four-state simulator takes as false while the echo is
-  unknown; a netlist simulated in four states at power-up may keep the
-  port's control unknown, which only the next sign-off's gate-level
-  simulation will show.
+  1,200 s limit after reaching three of six cases.
+- The four-state check passes on the RTL because the flush is coded as an
+  `if` on the echo, which a four-state simulator takes as false while the
+  echo is unknown. In the netlist the flush loop's six flops have no
+  reset, and in reset the flush keeps its value while the echo is high, so
+  a four-state simulation of the netlist from power-up keeps them,
+  `csr_ack` and `csr_rdata` unknown unless the six flops are given a value
+  at time zero (integration notes, Resets). The project runs no four-state
+  simulation of a netlist; sign-off's gate-level simulation is two-state,
+  from random and all-ones starts.
 - The bench's reset runs derive their windows from the clock periods, and
   the four register-port runs pass at core periods of 1.1428, 2.5, 5.0 and
   20 ns with the port at 200 MHz (`runs/bench.rst`, bench of 8646ff3).
