@@ -121,18 +121,32 @@ module afc_tb;
   int      max_mismatches;
 
   // Core clock from +period_ns, edges placed on absolute times to avoid drift
+  // A new core_period_ns moves the edges onto the grid that a run at that period has, from the first edge of that
+  // grid at least half a period ahead that keeps the clock alternating. Setting it back to period_ns restores the
+  // run's own grid, on which the timing functions of the reset sweeps rely.
+  real core_period_ns;
+
   initial begin
     real half;
     longint count;
     clk_core = 0;
     period_ns = 1.1428;
     void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ns = period_ns;
     half = period_ns / 2.0;
     count = 0;
     forever begin
       count = count + 1;
       #(real'(count) * half - $realtime);
       clk_core = ~clk_core;
+
+      // Move onto a new period's grid, whose odd edges rise
+      if (core_period_ns != 2.0 * half) begin
+        half = core_period_ns / 2.0;
+        count = longint'($ceil($realtime / half - 1.0e-6)) + 1;
+        if ((count % 2 == 1) == (clk_core == 1'b1)) count = count + 1;
+        count = count - 1;
+      end
     end
   end
 
@@ -1851,6 +1865,7 @@ module afc_tb;
     abandon_sweep();
     held_write_sweep();
     copy_reset_sweep();
+    reset_burst_sweep();
   endtask
 
   // Reset sweeps on the register port
@@ -2578,6 +2593,151 @@ module afc_tb;
       end
     end
     $display("  sequences with a failed check: %0d of %0d", failed, count);
+  endtask
+
+  // Move the core clock onto another period's grid and wait for its edges
+  task automatic core_clock(input real period);
+    core_period_ns = period;
+    repeat (3) @(posedge clk_core);
+  endtask
+
+  // Values of A and B in the reset bursts
+  localparam logic [31:0] BURST_VALUE_A = 32'd1111;
+  localparam logic [31:0] BURST_VALUE_B = 32'd2222;
+
+  // One burst of register port resets, counted in the port edges that sample the pin: low for 13 edges, high for
+  // one, low for second edges, then low at one edge distance edges after that. The host raises a read of A before
+  // edge first_edge, gives it up after the last reset and two edges later raises a read of B or a write of C. Only
+  // B's own value, or a write that reads back, shows that no acknowledge of A outlived the resets.
+  task automatic reset_burst_case(input bit write, input int first_edge, input int second, input int distance,
+                                  input logic [31:0] value_c, input string what);
+    localparam int PATIENCE = 60;
+    logic [11:0] address_a;
+    logic [11:0] address_b;
+    logic [11:0] address_c;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    int last;
+    int period_steps;
+    bit holding_a;
+    bit holding_b;
+    bit raised_b;
+    bit acknowledged;
+    bit ack;
+    bit ack_before;
+
+    address_a = pool_size_addr(ING, 1);
+    address_b = pool_size_addr(ING, 2);
+    address_c = pool_size_addr(ING, 3);
+    last = 14 + second + distance;
+    period_steps = int'(core_period_ns / CSR_PERIOD_NS);
+    holding_a = 0;
+    holding_b = 0;
+    raised_b = 0;
+    acknowledged = 0;
+    ack_before = 0;
+    read_data = 0;
+
+    // Start so that A is first sampled at the first port edge after a rising core edge
+    @(posedge clk_core);
+    @(posedge clk_csr);
+    repeat ((period_steps - first_edge % period_steps) % period_steps) @(posedge clk_csr);
+
+    // Step at each falling port edge, for the rising edge that follows
+    for (int step = 1; step <= last + 3 + PATIENCE; step++) begin
+      @(negedge clk_csr);
+
+      // Sample the port
+      ack = (dut_csr_ack === 1'b1);
+      if (ack && !ack_before) begin
+        if (holding_a) begin
+          check(dut_csr_rdata === BURST_VALUE_A, $sformatf("%s: read of A acknowledged at edge %0d with %0d, expected %0d",
+                                                           what, step - 1, dut_csr_rdata, BURST_VALUE_A));
+          scramble_request();
+          holding_a = 0;
+        end else if (holding_b) begin
+          acknowledged = 1;
+          read_data = dut_csr_rdata;
+          break;
+        end else begin
+          check(0, $sformatf("%s: csr_ack rises at edge %0d with no request", what, step - 1));
+        end
+      end
+      ack_before = ack;
+
+      // Drive the host
+      if (step == first_edge) begin
+        csr_we = 0;
+        csr_addr = address_a;
+        csr_req = 1;
+        holding_a = 1;
+      end
+      if (step == last + 1 && holding_a) begin
+        scramble_request();
+        holding_a = 0;
+      end
+      if (step >= last + 3 && !raised_b && !ack) begin
+        csr_we = write;
+        csr_addr = write ? address_c : address_b;
+        csr_wdata = write ? value_c : 0;
+        csr_req = 1;
+        holding_b = 1;
+        raised_b = 1;
+      end
+
+      // Drive the reset pin
+      rst_csr_n = !(step <= 13 || (step >= 15 && step <= 14 + second) || step == last);
+    end
+
+    check(acknowledged, $sformatf("%s: %0s acknowledged within %0d edges", what, write ? "write of C" : "read of B", PATIENCE));
+    if (acknowledged && !write)
+      check(read_data === BURST_VALUE_B, $sformatf("%s: read of B returns %0d, expected %0d", what, read_data, BURST_VALUE_B));
+    if (acknowledged && write)
+      check(read_data === 0, $sformatf("%s: write of C acknowledged with read data %0d, expected 0", what, read_data));
+    scramble_request();
+    while (dut_csr_ack !== 1'b0) @(negedge clk_csr);
+
+    // Read back an acknowledged write
+    if (acknowledged && write) begin
+      csr_read(address_c, value);
+      check(value === value_c, $sformatf("%s: C reads back %0d, expected %0d", what, value, value_c));
+    end
+  endtask
+
+  // Bursts of register port resets with the second reset 1 to 4 edges long, the last reset 3 to 7 edges after it and
+  // A raised before edge 10 to 13, at a core period of 10 ns and at the port's 5 ns
+  // The sweep runs the core at its own periods, because these bursts meet the echo of an earlier flush only at core
+  // periods close to the port's.
+  task automatic reset_burst_sweep();
+    real periods [2] = '{10.0, 5.0};
+
+    $display("PHASE bursts of register port resets with a read given up in the last reset, at core periods of 10 and 5 ns");
+    csr_write(pool_size_addr(ING, 1), BURST_VALUE_A);
+    csr_write(pool_size_addr(ING, 2), BURST_VALUE_B);
+    foreach (periods[p]) begin
+      core_clock(periods[p]);
+      for (int write = 0; write <= 1; write++) begin
+        int failed;
+        failed = 0;
+        for (int index = 0; index < 80; index++) begin
+          int first_edge;
+          int second;
+          int distance;
+          int sequence_errors;
+          first_edge = 10 + index % 4;
+          second = 1 + (index / 4) % 4;
+          distance = 3 + index / 16;
+          sequence_errors = errors;
+          reset_burst_case(1'(write), first_edge, second, distance, 32'd3000 + 32'(100 * p + index),
+                           $sformatf("core at %0.1f ns, A from edge %0d, second reset of %0d edges, last reset %0d edges after it, %0s",
+                                     periods[p], first_edge, second, distance, write ? "write of C" : "read of B"));
+          if (errors != sequence_errors) failed = failed + 1;
+        end
+        $display("  core at %0.1f ns, %0s after the burst: cases with a failed check: %0d of 80", periods[p],
+                 write ? "write of C" : "read of B", failed);
+      end
+    end
+    core_clock(period_ns);
   endtask
 
   // Resets during an outstanding access test
