@@ -185,3 +185,127 @@ count covers P7. A mixed write with a cleared address goes to ``ID``, which
 is read-only, so P2 sees a mix only when its address or data lands in a
 register that can be read. The flush windows rest on an echo of one core
 edge, as noted above.
+
+Register port reset bursts
+--------------------------
+
+``csr_reset`` ends with bursts of register port resets that meet the echo
+of an earlier flush. Counted in the port edges that sample ``rst_csr_n``,
+the pin is low for 13 edges, high for one, low for 1 to 4 edges (the
+second reset), and low again at one edge 3 to 7 edges after the second
+reset. The host raises a read of ``ING_POOL_SIZE[1]`` (A, 1111) before
+edge 10, 11, 12 or 13 of the first reset and gives it up after the last
+reset. Two edges later, with ``csr_ack`` low, it raises the next access.
+
+============  ==========  ===============================================================
+Case          Run         What is checked
+============  ==========  ===============================================================
+Bursts        csr_reset   80 bursts at a core period of 10 ns and 80 at 5 ns, the port at
+                          5 ns, each once with a read and once with a write after it. A
+                          read of ``ING_POOL_SIZE[2]`` returns its own value (2222). A
+                          write of ``ING_POOL_SIZE[3]``, with a value for each burst, is
+                          acknowledged with zero read data and reads back. ``csr_ack``
+                          never rises with no request, and an acknowledge of A comes
+                          only while A is held, with A's value.
+============  ==========  ===============================================================
+
+The sweep moves the core clock onto the edge grid of 10 ns and then of
+5 ns, and returns it to the run's own period and grid at the end, so the
+earlier sweeps and the runs at other core periods keep their timing. A is
+first sampled at the first port edge after a rising core edge, so at 10 ns
+the bursts with A at edges 10 and 12 fall on the other core phase from
+those with A at 11 and 13.
+
+The runs below used the bench of a83d0b8. The old port is a copy of the
+tree outside the repository with ``rtl/afc_csr.sv`` of aa03c45, run as::
+
+    signoff run signoff/afc_engine.toml --only bench --out OUT -j 4
+    bench +verilator+seed+1 +test=csr_reset +seed=6 +period_ns=1.1428 +max_mismatches=100000000
+
+where ``bench`` is the program that the first command built. The first
+command fails ``csr_reset`` at the reference model's first difference
+(``csr_ack``, engine 0 and model 1 at 49,728.8 ns, in the burst phase), so
+the second lets the run go on to count the cases.
+
+=============================  ==================  ==================
+Cases with a failed check      Port of aa03c45     Port of efada5d
+=============================  ==================  ==================
+Core at 10 ns, read of B       4 of 80             0 of 80
+Core at 10 ns, write of C      4 of 80             0 of 80
+Core at 5 ns, read of B        4 of 80             0 of 80
+Core at 5 ns, write of C       4 of 80             0 of 80
+``csr_reset``                  FAIL, 20 of 3135    pass, 3135 checks
+                               checks, 1312
+                               mismatches
+=============================  ==================  ==================
+
+The first failing case on the old port printed::
+
+    CHECK FAILED at core cycle 44242: core at 10.0 ns, A from edge 11, second reset of 4 edges,
+    last reset 5 edges after it, read of B: read of B returns 1111, expected 2222
+
+At 10 ns the bursts with a second reset of 4 edges and the last reset 5 or
+7 edges after it failed, with A at edges 11 and 13. At 5 ns the burst with
+a second reset of 3 edges and the last reset 4 edges after it failed at
+every position of A. Each failed write was acknowledged with 1111 as read
+data, and at 10 ns its read-back returned 0.
+
+Cause
+~~~~~
+
+The port of aa03c45 raised its flush at every edge in reset and lowered it
+at the first edge out of reset at which the echo was high. The one-edge
+release after the first reset came while the echo was high and cut a gap
+into the flush, which came back in the echo, and the port then ended the
+flush of a later reset on that stale echo. The core had performed A, and
+the completed phase that A left matched the phase of B, so ``csr_ack`` rose
+for B with A's value. The port of efada5d raises the flush in reset only
+while the echo is low and keeps a raised flush high through the reset, and
+every burst passes on it.
+
+Other core periods and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``csr_reset`` was also run at the core periods of the runs above, with the
+program built by ``signoff run ... --only bench`` on a83d0b8 and without
+the probe::
+
+    bench +verilator+seed+1 +test=csr_reset +seed=6 +watchdog_us=3000 +period_ns=P
+
+===========  ==============  ==============  ==========  ======
+Core period  Checks          Checks before   Simulated   Result
+===========  ==============  ==============  ==========  ======
+1.1428 ns    3135            2333            129 us      pass
+2.5 ns       3158            2356            143 us      pass
+5.0 ns       3223            2421            168 us      pass
+20 ns        3575            2773            326 us      pass
+===========  ==============  ==============  ==========  ======
+
+Every burst sweep read 0 of 80 at each period. The "before" column is the
+``csr_reset, after`` row of the Results table above. At 1.1428 ns,
+``csr_reset`` simulates 129 us in 1.93 s, against 49 us in 1.34 s for the
+bench of 749aa89, both built with the Verilator options of
+``scripts/bench_profiles.sh`` and run one after the other. The run stays
+under the bench's watchdog of 200 us at 1.1428, 2.5 and 5.0 ns, and 20 ns
+needs the raised watchdog, as before.
+
+At a83d0b8, ``signoff run signoff/afc_engine.toml --only
+lock,design,bench,coverage,mutants -j 4`` passes lock, design, bench (16 of
+16), coverage (714 of 714 lines and 255 of 255 branches) and mutants (30 of
+30 and 20 of 20 control mutants caught). Its twelve runs took 21.1 s
+together on a loaded machine.
+
+No layout of this RTL exists yet, so ``gatesim`` was run with ``--only
+gatesim -j 4`` from a copy of the tree holding a synthesized netlist of the
+same RTL and synthesis inputs (the synthesis stamp's digest agrees). Every
+run passed on it from three random starts and from all ones, ``csr_reset``
+in 7.3 to 10.6 s each. The final netlist's half could not run.
+
+Limits
+~~~~~~
+
+The checks see what the port returns, so a read of B that is performed
+twice, or a write acknowledged late, passes as long as the values come out
+right. The bursts are fixed in port edges, at two clock ratios and with the
+port clock's edges at a fixed offset from the core clock's. The bench was
+not run on a final netlist.
