@@ -56,8 +56,9 @@ ROUTE_STAMP := $(BUILD)/stamps/route-$(call digest,$(ROUTE_GLOBAL_STAMP) $(DETAI
 FINISH_INPUTS = flow/common.tcl flow/corners.tcl flow/finish.tcl
 FINISH_STAMP := $(BUILD)/stamps/finish-$(call digest,$(ROUTE_STAMP),$(FINISH_INPUTS))
 
-# The ECO, after its flavour swaps, buffers the far ends of clock leaves whose register clock pins see a slow edge and
-# adds delay buffers on the hold misses; ECO_CELLS=0 stops after the swaps
+# The ECO, after its flavour swaps, buffers the far ends of clock leaves whose register clock pins see a slow edge, adds
+# delay buffers on the hold misses and buffers the nets over their slew limit at their drivers; ECO_CELLS=0 stops after
+# the swaps
 # Its earlier cell edits (clock leaf splits, buffers sized up, a general hold repair) did not route: on route-10 the
 # route stalled at about 5,600 markers, and on route-14 (eco-15) at 1,704, after two stops on DRT-1231 in one session.
 # The delay buffers alone, each attempt in its own session, routed clean on route-14 (eco-17).
@@ -169,7 +170,7 @@ $(FINISH_STAMP): | $(ROUTE_STAMP)
 	touch $@
 
 # The ECO swaps flavours first, which needs no routing, and then, with ECO_CELLS=1, in passes: each buffers slow clock
-# leaf ends or adds delay buffers on the hold misses and routes them in detail, and the last pass is one that finds
+# leaf ends and slow nets or adds delay buffers on the hold misses and routes them in detail, and the last pass is one that finds
 # nothing to mend, or the ECO_PASSES-th. Each attempt of that route runs in a session of its own; an attempt that stops
 # on a pin without access (exit status 3) notes the pin, and the next one routes its net again too.
 $(ECO_STAMP): | $(FINISH_STAMP)

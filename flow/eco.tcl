@@ -10,7 +10,6 @@ read_db $final/afc_engine.odb
 read_corner_views {slow typical fast}
 apply_settings
 set clock_tree_built 1
-read_sdc constraints/afc_engine_flow.sdc
 set block [ord::get_db_block]
 # The Makefile runs the stage in passes, each reading the last one's routed and extracted result
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
@@ -30,20 +29,34 @@ foreach spef $spef_files {
         set current 0
     }
 }
+set parasitics {}
 if {$current} {
     foreach spef $spef_files {
         set name [string tolower [file rootname [file tail $spef]]]
         set corner [dict get {ss slow wc slow slow slow tt typical tc typical typical typical ff fast bc fast fast fast} $name]
         if {$corner in $corners} {
-            read_spef -corner $corner $spef
+            dict set parasitics $corner $spef
         }
     }
     report_line $report "parasitics: sign-off's, from $signoff_dir/parasitics"
 } else {
     foreach corner $corners {
-        read_spef -corner $corner $final/afc_engine.spef
+        dict set parasitics $corner $final/afc_engine.spef
     }
-    report_line $report "parasitics: the finish stage's, sign-off has not seen this database"
+    report_line $report "parasitics: the last extraction's, sign-off has not seen this database"
+}
+
+# Read the constraints between two reads of the parasitics, as sign-off does
+# The port budgets take the register nearest the mean clock arrival as their reference, which only the extracted tree
+# gives, and a port load that the constraints set is timed only once the parasitics are read again. Read ahead of the
+# parasitics (eco-24), the constraints took a register 14 to 20 ps later than the mean, and the two scan input hold
+# misses of signoff-25 (-3.4 ps at SS, -4.7 ps at FF) read +14.5 and +7.2 ps here.
+dict for {corner spef} $parasitics {
+    read_spef -corner $corner $spef
+}
+read_sdc constraints/afc_engine_flow.sdc
+dict for {corner spef} $parasitics {
+    read_spef -corner $corner $spef
 }
 report_line $report "before the ECO:"
 report_corners $report
@@ -216,12 +229,40 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_select -group_p
 }
 report_line $report "hold endpoints below [format %.1f $hold_select] ps: [expr {[llength $misses] + $waiting}], $waiting of them\
     on split leaves, which wait for the next pass"
-if {[llength $clusters] == 0 && [llength $misses] == 0} {
-    report_line $report "no clock pin or hold endpoint to mend; nothing is added, and what is above stays open"
+
+# Find the nets over their slew limit
+# In signoff-25 every pin over 320 ps at SS lay on one net, the output of u_csr.reg_wdata[16] (SDFHx1), whose seven
+# loads, a scan hop among them, spread across the core. A buffer beside the driver takes every load of such a net,
+# so the flop sees a short wire and the long one gets a stronger driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        error "eco: slew violation on $name, which is not a cell pin"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        error "eco: slew violation on clock net [get_full_name $net]"
+    }
+    dict set slew_nets [get_full_name $net] $net
+}
+report_line $report "nets with a pin over its slew limit: [dict size $slew_nets]"
+if {[dict size $slew_nets] > 20} {
+    error "eco: [dict size $slew_nets] nets over their slew limit; this stage buffers a few only"
+}
+
+if {[llength $clusters] == 0 && [llength $misses] == 0 && [dict size $slew_nets] == 0} {
+    report_line $report "no clock pin, hold endpoint or slow net to mend; nothing is added, and what is above stays open"
     close $report
     exit
 }
-if {[llength $misses] > 50} {
+# With the port budgets against the extracted tree's reference register, signoff-25's database had 59 endpoints below
+# 5 ps: 54 descriptor inputs at their port registers (+0.2 to +4.9 ps), five scan inputs (the two misses of
+# signoff-25 among them) and the scan enable.
+if {[llength $misses] > 100} {
     error "eco: [llength $misses] hold endpoints below the selection slack; this stage adds delay cells to a few only"
 }
 
@@ -264,6 +305,30 @@ foreach miss $misses {
             -buffer_name eco_hold_${pass}_${index}_$step -net_name eco_hold_net_${pass}_${index}_$step
     }
     report_line $report [format "hold endpoint %s at %+.1f ps: %d delay buffers" [get_full_name $pin] $slack $count]
+    incr index
+}
+
+# Buffer the slow nets beside their drivers
+set slew_buffer BUFx4_ASAP7_75t_L
+set index 0
+dict for {net_name net} $slew_nets {
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    if {$driver eq ""} {
+        error "eco: slow net $net_name has no cell driving it"
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_slew_${pass}_$index -net_name eco_slew_net_${pass}_$index
+    report_line $report [format "slow net %s: a buffer beside %s takes its %d loads" $net_name [get_full_name $driver] \
+        [llength $loads]]
     incr index
 }
 

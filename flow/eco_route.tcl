@@ -9,7 +9,6 @@ read_db $results/7_eco_edit.odb
 read_corner_views {slow typical fast}
 apply_settings
 set clock_tree_built 1
-read_sdc constraints/afc_engine_flow.sdc
 set block [ord::get_db_block]
 set attempt $::env(ECO_ATTEMPT)
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
@@ -88,7 +87,13 @@ close $handle
 report_line $report "detailed route markers after the ECO: $markers"
 
 # Report timing with fresh extraction
+# The constraints are read between two reads of the parasitics, as sign-off reads them, so that the port budgets take
+# their reference register from the extracted tree.
 extract_corners $final/afc_engine.spef
+read_sdc constraints/afc_engine_flow.sdc
+foreach corner $corners {
+    read_spef -corner $corner $final/afc_engine.spef
+}
 report_line $report "after the ECO:"
 report_corners $report
 report_clocks $report

@@ -8,6 +8,15 @@ read_db $results/6_finish.odb
 read_corner_views {slow fast}
 apply_settings
 set clock_tree_built 1
+
+# Read the constraints between two reads of the parasitics, as sign-off does
+# The port budgets take the register nearest the mean clock arrival as their reference, which only the extracted tree
+# gives, and a port load that the constraints set is timed only once the parasitics are read again. Read ahead of the
+# parasitics, the constraints took a register 14 to 20 ps later than the mean (signoff-25's database), which read
+# scan input hold up to 18 ps better than sign-off.
+foreach corner $corners {
+    read_spef -corner $corner $results/6_finish.spef
+}
 read_sdc constraints/afc_engine_flow.sdc
 foreach corner $corners {
     read_spef -corner $corner $results/6_finish.spef

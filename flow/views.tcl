@@ -18,11 +18,14 @@ foreach lib [dict get $corner_libs $corner] {
 }
 
 # Time the mode with the final parasitics, without port drivers
+# The constraints are read between two reads of the parasitics, as sign-off reads them, so that the port budgets take
+# their reference register from the extracted tree and the port loads are timed.
 # write_timing_model counts a driving cell into every arc, so the views are written from the constraints without one
 # (on the clock ports above all); the top's own drivers then enter once.
 set clock_tree_built 1
 set SIGNOFF_MODE $mode
 set afc_timing_views 1
+read_spef $final/afc_engine.spef
 read_sdc constraints/afc_engine.sdc
 read_spef $final/afc_engine.spef
 

@@ -17,6 +17,9 @@ foreach lib [dict get $corner_libs typical] {
 }
 set clock_tree_built 1
 set SIGNOFF_MODE $mode
+
+# Read the parasitics first, so that the reference registers come from the extracted tree as in sign-off
+read_spef $final/afc_engine.spef
 read_sdc constraints/afc_engine.sdc
 read_spef $final/afc_engine.spef
 

@@ -216,7 +216,7 @@ first sampled at the first port edge after a rising core edge, so at 10 ns
 the bursts with A at edges 10 and 12 fall on the other core phase from
 those with A at 11 and 13.
 
-The runs below used the bench of a83d0b8. The old port is a copy of the
+The runs below used the bench of c5521db. The old port is a copy of the
 tree outside the repository with ``rtl/afc_csr.sv`` of aa03c45, run as::
 
     signoff run signoff/afc_engine.toml --only bench --out OUT -j 4
@@ -267,7 +267,7 @@ Other core periods and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``csr_reset`` was also run at the core periods of the runs above, with the
-program built by ``signoff run ... --only bench`` on a83d0b8 and without
+program built by ``signoff run ... --only bench`` on c5521db and without
 the probe::
 
     bench +verilator+seed+1 +test=csr_reset +seed=6 +watchdog_us=3000 +period_ns=P
@@ -289,7 +289,7 @@ bench of 749aa89, both built with the Verilator options of
 under the bench's watchdog of 200 us at 1.1428, 2.5 and 5.0 ns, and 20 ns
 needs the raised watchdog, as before.
 
-At a83d0b8, ``signoff run signoff/afc_engine.toml --only
+At c5521db, ``signoff run signoff/afc_engine.toml --only
 lock,design,bench,coverage,mutants -j 4`` passes lock, design, bench (16 of
 16), coverage (714 of 714 lines and 255 of 255 branches) and mutants (30 of
 30 and 20 of 20 control mutants caught). Its twelve runs took 21.1 s
