@@ -79,9 +79,11 @@ write_db $results/5_1_grt.odb
 write_guides $results/5_1_grt.guide
 
 # Stop short of detailed routing while setup is far off
-# Detailed routing takes about an hour here, and it rarely recovers more than a few tens of picoseconds.
+# Detailed routing takes about an hour here. From the end of this stage to the finish, setup at SS rose by 26.4 ps in
+# route-20 and by 41.7 ps in route-21, and the ECO's flavour swaps add a few more, so a stage that ends within 40 ps
+# goes on.
 set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$worst < -30.0} {
+if {$worst < -40.0} {
     close $report
     error [format "route: setup WNS %.1f ps at global route, too far off to route in detail" $worst]
 }
