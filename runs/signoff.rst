@@ -1,6 +1,90 @@
 Sign-off runs
 =============
 
+signoff-26: the flush mend on the grid clear of the pin edges, signed off
+-------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 34e8c88 (RTL of efada5d, the grid
+of 4cafc5e, the ECO and views of 19379af), in a fresh clone whose build
+folder held that clone's own stages up to the global route: ``make finish``
+at 749aa89 had run synthesis to the global route and stopped on the global
+route stage's guard, which 34e8c88 moved from 30 to 40 ps (``route.rst``,
+route-22). This invocation ran the detailed route (route-22), the finish,
+eco-25, the views, every own check and ``signoff run`` whole in 3 h 26 min
+(15:27 to 18:53 UTC; largest process 35.8 GB, the detailed route). Stages:
+detailed route 75 min, finish 4 min, ECO 88 min, views 11 min, own checks
+and ``signoff run`` 28 min. The own checks all passed: 0 banned masters in
+the synthesized netlist, the final netlist and the final database; SLVT
+16.8% synthesized and 13.6% final; 407 south pins in order; floorplan;
+four-state 60,545 checks in each of two runs; scan shift through 17 chains
+in the order of the hand-off set; hand-off set, 18 files. The verdict::
+
+    SIGNOFF PASS afc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/afc_engine.toml --release --out
+build/release_signoff_26`` on the same build, started once the views were
+written and run beside the own checks and ``signoff run``::
+
+    SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup and hold in both modes at every corner::
+
+    setup  func   SS +0.9 ps    TT +292.9 ps   FF +394.8 ps (output pfc_pause[126])
+    setup  shift  SS +731.0 ps  TT +841.0 ps   FF +900.5 ps
+    hold   both   SS +17.8 ps   TT +9.1 ps     FF +5.0 ps
+
+Worst paths::
+
+    setup func SS  u_stats.g_space[0].increment[90] to g_entry[91].value[12]/D
+    hold  SS       u_stats.g_space[1].g_entry[122].value[7] to g_entry[68].value[7]/SI
+    hold  TT       u_cp.gen_countdown[36].queue_count[4] to gen_countdown[16].queue_count[3]/SI
+    hold  FF       u_stats.g_space[0].g_entry[10].value[10] to g_entry[12].value[10]/SI
+
+The setup margin at SS, +0.9 ps, is the thinnest of any signed-off run: the
+drop counters' increment broadcast into entry 91 had no flavour swap left
+that helped (eco-25). No scan input and no descriptor input is among the
+worst hold paths: eco-25 read them as sign-off does (``route.rst``). Clock
+slew 56.3 ps at TT (limit 60), at ``u_stats.g_space[0].g_entry[118].value[15]``,
+0 of 15,888 pins over. Port registers 26.8 ps from the mean at SS (limit
+57.1). Electrical: 0 pins over, worst slew 311 ps at SS against 320.
+Routing 0 violations, 0 shorts, 0 opens of 91,370 nets; DRC 0 judged
+markers (258 rules on 62 of 308 windows; 58,626 markers in 15 rules that
+stock blocks also break); LVS 0 shorts and 0 opens. IR drop 1.42% (9.95 mV)
+on VDD and 1.54% (10.8 mV) on VSS, both at ``ing e0``. Power 68.64 mW at TT
+on the workload. Gate-level simulation passed 24 of 24 runs, on the
+synthesized and the final netlist, from three random starts and from all
+ones.
+
+====================================  ===============  ===============
+Figure                                signoff-24       signoff-26
+====================================  ===============  ===============
+first global pass overflow            171 (22)         185 (53)
+(markers)
+detailed route, clean after           iteration 7      iteration 16
+setup at SS, func                     +22.5 ps         +0.9 ps
+hold SS / TT / FF                     +15.1 / +9.7 /   +17.8 / +9.1 /
+                                      +3.5 ps          +5.0 ps
+clock slew at TT                      55.1 ps          56.3 ps
+port registers at SS                  25.8 ps          26.8 ps
+IR drop VDD / VSS                     1.30% / 1.43%    1.42% / 1.54%
+power at TT                           68.44 mW         68.64 mW
+synthesized cells                     76,534           76,607
+final cells                           89,387           90,594
+cell area                             14,550.5 um2     14,697.1 um2
+die                                   214.272 x        214.656 x
+                                      133.920 um       134.160 um
+routed wire                           1.005 m          0.989 m
+ECO                                   56 min           88 min
+====================================  ===============  ===============
+
+The synthesis of efada5d has 73 more standard cells than that of aa03c45
+(76,599 against 76,526), which took the floorplan's smallest 1.6:1 die
+that holds the core at 54% one step up, to 28,798.2 um2 against the
+outline goal of 28,800. ``runs/signoff.csv`` holds this run's figures. The
+layout picture of the final database is ``runs/signoff26.png``
+(``scripts/layout_picture.tcl``, reduced to 800 pixels with ImageMagick's
+``convert``).
+
 signoff-25: the register-file straps clear of the pin edges, failed
 -------------------------------------------------------------------
 
