@@ -8,34 +8,34 @@ Integration notes for the chip top
 later, drives the PFC pause vector of the pipe's sixteen ports and emits
 congestion notification records. A host reaches its registers through a
 handshake port on ``clk_csr``. The block is a flat ASAP7 hard macro of
-214.3 x 133.9 um, built with the approved cell list around eight
+214.7 x 134.2 um, built with the approved cell list around eight
 ``fakeregfile_128x64`` register files, at ``N_PROFILES`` = 4. Its
 function, ports and registers are described in the specification and the
 interface guide.
 
-The block is signed off as release 1.3: signoff-24, ``make signoff`` at
-ec4d92a on the RTL of aa03c45, read SIGNOFF PASS, and the same build
-passed ``signoff run --release``. That RTL mends three faults of release
-1.2 and the releases before it (a register-port acknowledge after a short
-reset, a zero-cell packet that paused a lossy priority, and pool totals
-past 2^20 - 1 cells), so use release 1.3 and no earlier one. Its die is
-214.272 x 133.920 um, against 214.656 x 134.160 um in release 1.2, and its
-ports and registers are those of the interface guide. The hand-off set
-described here and the Results table come from signoff-24 unless a figure
-names another run. Figures that name signoff-20 to signoff-23 come from the
-RTL before the repairs and from earlier grids (M8 and M9 at 21.6 um up to
-signoff-20, M6 at 5.4 um and M7 at 21.6 um up to signoff-22).
+The block is signed off as release 1.4: signoff-26, ``make signoff`` at
+34e8c88 on the RTL of efada5d, read SIGNOFF PASS, and the same build
+passed ``signoff run --release``. Its die is 214.656 x 134.160 um, one
+height step above release 1.3's 214.272 x 133.920 um, and its ports and
+registers are those of the interface guide. The hand-off set described
+here and the Results table come from signoff-26 unless a figure names
+another run. Figures that name signoff-20 to signoff-24 come from earlier
+RTL and from earlier grids (M8 and M9 at 21.6 um up to signoff-20, M6 at
+5.4 um and M7 at 21.6 um up to signoff-22, the register files' own M5
+straps at their pin edges up to signoff-24).
 
-Release 1.3 has one known register port fault, which the RTL after it
-mends but which no release holds yet. A register port reset that comes
-while the echo of the flush of the reset before it is still on its way
-back ends the new flush at once, so an access can be performed again, or
-acknowledged without being performed. With release 1.3, keep each register
-port reset pin high for at least 70 ns (14 periods of the slower clock at
-the specification's clocks) before it falls again, and keep its power-up
-rule of four ``clk_csr`` plus four ``clk_core`` cycles. The interface
-guide describes the mended port, whose power-up rule is five ``clk_csr``
-plus four ``clk_core`` cycles.
+Release 1.4 holds the mend of the register port's flush. Release 1.3 has
+the fault: a register port reset that comes while the echo of the flush of
+the reset before it is still on its way back ends the new flush at once, so
+an access can be performed again, or acknowledged without being performed.
+If you stay with release 1.3, keep each register port reset pin high for at
+least 70 ns (14 periods of the slower clock at the specification's clocks)
+before it falls again, and keep its power-up rule of four ``clk_csr`` plus
+four ``clk_core`` cycles. Release 1.4's power-up rule is five ``clk_csr``
+plus four ``clk_core`` cycles (interface guide, Resets). Releases 1.2 and
+earlier carry three more faults (a register-port acknowledge after a short
+reset, a zero-cell packet that paused a lossy priority, and pool totals past
+2^20 - 1 cells), so use release 1.4.
 
 Hand-off set
 ------------
@@ -103,7 +103,7 @@ file each time it is written, and again at sign-off.
 Outline and pins
 ----------------
 
-The die is 214.272 x 133.920 um (28,695.3 um2, within the specification's
+The die is 214.656 x 134.160 um (28,798.2 um2, within the specification's
 outline goal of 28,800 um2). Signal pins sit on three edges, each 0.6 um
 deep at the die edge, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and
 M7. Along the south and west edges the pins are spread evenly over the
@@ -166,8 +166,8 @@ block's straps across its boundary, or straps above M9 that drop onto them
 through V9. Over the block the top must not route on M8 or M9 except to
 join the supply, and the abstract blocks every other use.
 
-Power at TT on the bench workload is 68.14 mW (register files 50.0 mW,
-clock 7.6 mW, leakage 1.3 mW).
+Power at TT on the bench workload is 68.64 mW (register files 50.0 mW,
+clock 7.5 mW, leakage 1.3 mW), in signoff-26.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -187,14 +187,17 @@ signoff-20                 21.6 um          2.38% (16.7 mV)  2.16%
 signoff-21                 10.8 um          1.73% (12.1 mV)  1.50% (10.5 mV)
 signoff-23                 10.8 um          1.45% (10.2 mV)  1.43% (10.0 mV)
 signoff-24                 10.8 um          1.30% (9.1 mV)   1.43% (10.0 mV)
+signoff-26                 10.8 um          1.42% (9.95 mV)  1.54% (10.8 mV)
 =========================  ===============  ===============  ===============
 
 signoff-23 and signoff-24 have M6 and M7 at 10.8 um as well; the runs
 before them had M6 at 5.4 um and M7 at 21.6 um. In signoff-13 and
 signoff-21 the worst drop lay at the register file ``egr e1``. In
 signoff-23 the worst VDD drop lay at a clock buffer beside the register
-files and the worst VSS drop at ``ing e0``; in signoff-24 both lie at
-``ing e0``.
+files and the worst VSS drop at ``ing e0``; in signoff-24 and signoff-26
+both lie at ``ing e0``. signoff-26 has seven M5 strap pairs over each
+register file in place of eight, which raised the drop there by about 0.1
+point on each rail.
 The drop of the top's own grid, from its supply to the block's M9 pins, adds
 to the block's figure, so budget it on top of the block's.
 
@@ -258,12 +261,12 @@ your own for the block.
 ========================================  =====================  ==========
 Figure of the ``clk_core`` tree           Value                  Run
 ========================================  =====================  ==========
-Register clock arrival at TT              225.6 to 283.5 ps      eco-23
-Register file clock pins from the mean    +17.5 to +42.3 ps      eco-23
+Register clock arrival at TT              220.7 to 298.5 ps      eco-25
+Register file clock pins from the mean    +2.5 to +19.9 ps       eco-25
 arrival at TT
-Port registers from the mean arrival at   25.8 ps (limit 57 ps)  signoff-24
+Port registers from the mean arrival at   26.8 ps (limit 57 ps)  signoff-26
 SS
-Worst register clock slew at TT           55.1 ps (limit 60 ps)  signoff-24
+Worst register clock slew at TT           56.3 ps (limit 60 ps)  signoff-26
 ========================================  =====================  ==========
 
 The port budgets below count from the mean clock arrival of the block's
@@ -341,7 +344,7 @@ Scan is full. The flow swaps every flip-flop for its scan twin and stitches
 17 chains, 16 on ``clk_core`` (``scan_in[0]`` to ``[15]``) and chain 16 on
 ``clk_csr``. The chains are ordered by clock leaf after the clock tree, and
 the final order is the set's ``afc_engine_scan_chains.txt``. The scan
-shift check of signoff-24 flushed all 17 chains of the final netlist.
+shift check of signoff-26 flushed all 17 chains of the final netlist.
 
 ==========  ===========  =============  =============================
 Mode        ``scan_en``  ``scan_mode``  Clocks
@@ -419,16 +422,16 @@ Results
 ============================  =====================================  ==========
 Figure                        Value                                  Run
 ============================  =====================================  ==========
-Setup at SS, func             +22.5 ps (TT +296.0, FF +342.1)        signoff-24
-Setup at SS, shift            +704.5 ps                              signoff-24
-Hold, both modes              +15.1 ps SS, +9.7 ps TT, +3.5 ps FF    signoff-24
-Clock slew at TT              55.1 ps, 0 of 15,888 clock pins over   signoff-24
-Port registers at SS          25.8 ps from the mean (limit 57.1)     signoff-24
-Static IR drop                1.30% VDD (9.1 mV), 1.43% VSS          signoff-24
-Power at TT                   68.44 mW                               signoff-24
-Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-24
-Cells                         89,387 final, 76,534 synthesized       signoff-24
-Four-state reset              pass, 60,545 checks in each of two     signoff-24
+Setup at SS, func             +0.9 ps (TT +292.9, FF +394.8)         signoff-26
+Setup at SS, shift            +731.0 ps                              signoff-26
+Hold, both modes              +17.8 ps SS, +9.1 ps TT, +5.0 ps FF    signoff-26
+Clock slew at TT              56.3 ps, 0 of 15,888 clock pins over   signoff-26
+Port registers at SS          26.8 ps from the mean (limit 57.1)     signoff-26
+Static IR drop                1.42% VDD (9.95 mV), 1.54% VSS         signoff-26
+Power at TT                   68.64 mW                               signoff-26
+Routing, LVS                  0 violations, 0 shorts, 0 opens        signoff-26
+Cells                         90,594 final, 76,607 synthesized       signoff-26
+Four-state reset              pass, 60,545 checks in each of two     signoff-26
                               runs
 ============================  =====================================  ==========
 
@@ -437,10 +440,11 @@ Open items
 
 The following open items of the block bear on the top.
 
-* Hold at FF is +3.5 ps (signoff-24), the thinnest margin of the block, on
-  ``u_ing_adm.deq_hyst3[7]``, fed from the profile registers. Any later
-  edit of the block needs the ECO's hold pass again.
-* The global route still overflows (171 after its first pass, route-20),
+* Setup at SS is +0.9 ps (signoff-26), on the drop counters' increment
+  into ``u_stats.g_space[0].g_entry[91]``, and hold at FF is +5.0 ps, on a
+  scan hop between drop-counter entries. Both are internal to the block.
+  Any later edit of the block needs the ECO again.
+* The global route still overflows (185 after its first pass, route-22),
   although the detailed route ends clean. Sign-off does not judge it as a
   failure.
 * The block holds about 58% more cells than the planned 48,000, mostly
@@ -451,4 +455,6 @@ The following open items of the block bear on the top.
 * A rebuild takes hours. ``make signoff`` from a clean checkout took
   6 h 02 min (signoff-21), 2 h 05 min of it in the ECO. signoff-24 took
   2 h 47 min from the detailed route on, 56 min of it in the ECO, after a
-  clock tree and global route of about 50 minutes.
+  clock tree and global route of about 50 minutes. signoff-26 took 3 h 26 min
+  from the detailed route on, 88 min of it in the ECO, after synthesis,
+  placement, clock tree and global route of 1 h 26 min.

@@ -334,7 +334,7 @@ basis, and the scan shift test checks the rule at every clock edge.
 Floorplan
 ---------
 
-The die is 214.3 x 133.9 um, 1.6:1 with its long edge south, sized for 54%
+The die is 214.7 x 134.2 um, 1.6:1 with its long edge south, sized for 54%
 utilization by the synthesized cells with scan flip-flops and the eight
 macros. The descriptor, decision, pause and notification pins sit on the
 south edge in the interface order, the register port and scan pins on the
@@ -370,10 +370,12 @@ Each layout figure below names the run that made it, and signoff-20
 (``make signoff`` at b4270e8) made those that name none. Runs up to
 signoff-23 built the RTL before the repairs of the register port, of
 zero-cell packets and of pool totals, whose netlist had 879 fewer cells and
-whose die was 214.656 x 134.160 um; signoff-24 (``make signoff`` at
-ec4d92a) signed off the repaired RTL on the die below, at 62.1% final
-utilization with taps and register files (89,387 standard cells,
-14,550.5 um2). Figures without a run follow from the
+whose die was 214.656 x 134.160 um. signoff-24 (``make signoff`` at
+ec4d92a) signed off the repaired RTL of aa03c45 on a die of 214.272 x
+133.920 um. signoff-26 (``make signoff`` at 34e8c88) signed off the RTL of
+efada5d, whose netlist has 73 more cells, on the die below, at 62.6% final
+utilization with taps and register files (90,594 standard cells,
+14,697.1 um2). Figures without a run follow from the
 flow scripts and the kit's LEF.
 
 Die and core
@@ -383,47 +385,47 @@ The floorplan stage (``flow/floorplan.tcl``) sizes the die from the
 synthesized netlist. It counts each flip-flop at the size of its scan twin
 (SDFHx1, 1.35 x 0.27 um, in place of DFFHQNx1, 1.08 x 0.27 um), because the
 flops are swapped for scan flops after the floorplan. For the netlist of
-76,534 cells (place-17) the stage reports 12,449.2 um2 of standard cells.
+76,607 cells (place-22) the stage reports 12,476.6 um2 of standard cells.
 The eight register files add 8 x 8.36 x 33.6 = 2,247.2 um2. The die is the
 smallest at 1.6:1, on a 0.24 um grid of heights, whose core holds these at
 54% starting utilization with a margin of at least 2.16 um::
 
-    core target   (12,449.2 + 2,247.2) / 0.54                     = 27,215.6 um2
-    die height    first try 0.24 x floor(sqrt(27,215.6 / 1.6) / 0.24)
-                  = 130.32 um, then 0.24 um steps until the core fits = 133.92 um
-    die width     1.6 x 133.92                                    = 214.272 um
-    core width    0.054 x floor((214.272 - 2 x 2.16) / 0.054)     = 209.952 um (3,888 sites)
-    core top      2.16 x floor((133.92 - 2.16) / 2.16)            = 131.76 um
-    rows          round(27,215.6 / 209.952 / 0.27) = round(480.1) = 480
+    core target   (12,476.6 + 2,247.2) / 0.54                     = 27,266.3 um2
+    die height    first try 0.24 x floor(sqrt(27,266.3 / 1.6) / 0.24)
+                  = 130.32 um, then 0.24 um steps until the core fits = 134.16 um
+    die width     1.6 x 134.16                                    = 214.656 um
+    core width    0.054 x floor((214.656 - 2 x 2.16) / 0.054)     = 210.330 um (3,895 sites)
+    core top      2.16 x floor((134.16 - 2.16) / 2.16)            = 131.76 um
+    rows          round(27,266.3 / 210.330 / 0.27) = round(480.1) = 480
     core height   480 x 0.27                                      = 129.60 um
     core bottom   131.76 - 129.60                                 = 2.16 um
 
 The die height is kept on a 0.24 um grid and the core width on whole sites.
 The core top lies on a 2.16 um grid, which is 8 rows and 45 M4 tracks, so
 that the register files placed flush with it keep their pins on track. The
-core bottom moves by whole rows to meet the utilization. At 133.68 um the
-core top falls to 129.60 um and 481 rows would be needed, so 133.92 um is
-the first height whose core fits.
+core bottom moves by whole rows to meet the utilization. At 133.92 um the
+core is 209.952 um wide and 481 rows would be needed, one more than the
+core top of 131.76 um leaves room for, so 134.16 um is the first height
+whose core fits.
 
 ====================  ==============================  ===========================
 Item                  Derived                         Recorded
 ====================  ==============================  ===========================
-Die                   214.272 x 133.920 um            28,695.3 um2 (place-17)
-Core                  209.952 x 129.600 um            27,209.8 um2 (place-17)
+Die                   214.656 x 134.160 um            28,798.2 um2 (place-22)
+Core                  210.330 x 129.600 um            27,258.8 um2 (place-22)
 Core margins          2.16 um on every side
-Start utilization     14,696.4 / 27,209.8 = 54.0%     54.0% (place-17)
+Start utilization     14,723.8 / 27,258.8 = 54.0%     54.0% (place-22)
 ====================  ==============================  ===========================
 
 The specification's outline goal is a die of at most 28,800 um2, which the
-die meets by 104.7 um2. With *A* the area of the cells and register files,
+die meets by 1.8 um2. With *A* the area of the cells and register files,
 the die keeps its height while the 480 rows hold *A* at 54%::
 
-    A < 0.54 x 209.952 x 0.27 x 480.5 = 14,708.6 um2
+    A < 0.54 x 210.330 x 0.27 x 480.5 = 14,735.0 um2
 
-That is 12.2 um2, or about 33 scan flip-flops of 0.3645 um2, above the
-present 14,696.4 um2. The next die, 214.656 x 134.160 um (28,798.2 um2),
-holds up to 14,735.0 um2 within the goal, and the one after it, 215.040 x
-134.400 um (28,901.4 um2), breaks it. If you change ``N_PROFILES``, the
+That is 11.2 um2, or about 30 scan flip-flops of 0.3645 um2, above the
+present 14,723.8 um2. The next die, 215.040 x 134.400 um (28,901.4 um2),
+breaks the goal. If you change ``N_PROFILES``, the
 cell list or the synthesis settings, compare the die in the floorplan report
 with the goal before you run the later stages.
 
