@@ -242,8 +242,9 @@ the tests, listed here.
   min 42 s at dff02a7 (the repaired RTL) and in 10 min 35 s at 364f83c
   (placement without the partial blockages), the last two beside a global
   route of 8 threads, and in 9 min 1 s at feff7da (signoff-24's record) and
-  9 min 9 s at bc773e1, and in 9 min 15 s at dc9323d (the flush mend and
-  the grid clear of the pin edges, 76,599 synthesized standard cells).
+  9 min 9 s at bc773e1, in 9 min 15 s at dc9323d (the flush mend and
+  the grid clear of the pin edges, 76,599 synthesized standard cells), and
+  in 7 min 44 s at 08426ab (signoff-26's record).
 - The clock tree stage as it stood at f1df858 stopped with signal 11 in
   `repair_design` after the tree in the same session; the repair now runs
   in a session of its own. The crash was not reduced further.
