@@ -100,9 +100,8 @@ the tree is left unused by the layout of signoff-26.
 
 ## Release
 
-Release 1.4 is tag `v1.4`, on the commit that brought this README and
-the integration notes up to signoff-26, whose build is described under
-Status. On that build `signoff run
+Release 1.4 is tag `v1.4`, on a commit whose build inputs are those of
+34e8c88, where signoff-26 ran; its build is described under Status. On that build `signoff run
 signoff/afc_engine.toml --release --out build/release_signoff_26` reads
 **SIGNOFF PASS afc_engine: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults**. The hand-off set (GDS with the register files as
